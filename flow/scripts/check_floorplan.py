@@ -1,0 +1,286 @@
+# ----------------------------------------------------------------------------
+# check_floorplan.py
+# Holds the placed block to the floorplan targets
+# ----------------------------------------------------------------------------
+
+import argparse
+import json
+import os
+import re
+import sys
+
+import odb
+
+# ==== Targets ====
+
+UTILIZATION_PCT = 56.0
+UTILIZATION_TOLERANCE_PCT = 1.0
+ASPECT_RATIO = 1.6
+ASPECT_TOLERANCE = 0.1
+TABLE_BAND = (0.28, 0.62)
+MIN_PIN_CHANNEL_UM = 6.8
+TOP_LAYER = "M7"
+TABLE_MASTER = "fakeram7_256x34"
+META_MASTER = "fakeram7_128x64"
+TABLES_PER_LANE = (2, 3)
+TURNED = {"R90", "R270", "MXR90", "MYR90"}
+
+
+class Checker:
+    def __init__(self):
+        self.passed = 0
+        self.failed = 0
+
+    def expect(self, condition, item, detail=""):
+        if condition:
+            self.passed += 1
+            print(f"PASS  {item}  {detail}")
+        else:
+            self.failed += 1
+            print(f"FAIL  {item}  {detail}")
+
+
+def load_block(path):
+    if not os.path.exists(path):
+        raise FileNotFoundError(path)
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    return db, db.getChip().getBlock()
+
+
+def um(block, value):
+    return value / block.getDbUnitsPerMicron()
+
+
+def area_um2(block, master):
+    return um(block, master.getWidth()) * um(block, master.getHeight())
+
+
+def make_setting(path, name):
+    pattern = re.compile(rf"^\s*(?:export\s+)?{name}\s*[:?]?=\s*(\S+)")
+    with open(path) as config:
+        for line in config:
+            match = pattern.match(line)
+            if match:
+                return match.group(1)
+    return None
+
+
+def macros_by_role(block):
+    tables = {}
+    meta = []
+    for inst in block.getInsts():
+        name = inst.getMaster().getName()
+        if name == TABLE_MASTER:
+            match = re.search(r"u_lane_([01])\W+u_table_(\d+)\W", inst.getName())
+            lane = int(match.group(1)) if match else None
+            tables.setdefault(lane, []).append(inst)
+        elif name == META_MASTER:
+            meta.append(inst)
+    return tables, meta
+
+
+# ==== Fault planting ====
+
+def plant_fault(build):
+    """Turns one curve table by 90 degrees and lowers the metadata SRAM."""
+    path = os.path.join(build, "results", "3_4_detail_place.odb")
+    db, block = load_block(path)
+    tables, meta = macros_by_role(block)
+    table = tables[0][0]
+    table.setPlacementStatus("PLACED")
+    table.setOrient("R90")
+    table.setPlacementStatus("FIRM")
+    box = meta[0].getBBox()
+    meta[0].setPlacementStatus("PLACED")
+    meta[0].setLocation(box.xMin(), box.yMin() - 3 * block.getDbUnitsPerMicron())
+    meta[0].setPlacementStatus("FIRM")
+    odb.write_db(db, path)
+    print(f"planted: {table.getName()} turned R90, {meta[0].getName()} lowered by 3 um")
+
+
+# ==== Checks ====
+
+def check_utilization(check, build, record):
+    _, block = load_block(os.path.join(build, "results", "2_3_scan.odb"))
+    area = sum(area_um2(block, inst.getMaster()) for inst in block.getInsts())
+    core = block.getCoreArea()
+    core_area = um(block, core.dx()) * um(block, core.dy())
+    measured = 100.0 * area / core_area
+    check.expect(abs(measured - UTILIZATION_PCT) <= UTILIZATION_TOLERANCE_PCT,
+                 "utilization at global placement", f"{measured:.2f}% (target {UTILIZATION_PCT}% +-1)")
+    check.expect(float(record["target_utilization_pct"]) == UTILIZATION_PCT,
+                 "flow utilization setting", f"{record['target_utilization_pct']}%")
+
+
+def check_outline(check, block, record):
+    core = block.getCoreArea()
+    width = um(block, core.dx())
+    height = um(block, core.dy())
+    aspect = width / height
+    check.expect(abs(aspect - ASPECT_RATIO) <= ASPECT_TOLERANCE,
+                 "core aspect ratio", f"{width:.3f} x {height:.3f} um = {aspect:.3f} (target 1.6 +-0.1)")
+    check.expect(abs(float(record["target_aspect_ratio"]) - ASPECT_RATIO) < 1e-9,
+                 "flow aspect setting", f"{record['target_aspect_ratio']}")
+
+
+def on_grid(value, origin, pitch):
+    return (value - origin) % pitch == 0
+
+
+def check_macros(check, block):
+    core = block.getCoreArea()
+    width = core.dx()
+    tables, meta = macros_by_role(block)
+    site_width = block.getRows()[0].getSite().getWidth()
+    grid = block.getTech().getManufacturingGrid() if block.getTech().hasManufacturingGrid() else 1
+    m4_grid = block.findTrackGrid(block.getTech().findLayer("M4"))
+    m4_y = m4_grid.getGridY() if m4_grid else []
+
+    lanes_ok = set(tables) == {0, 1} and len(tables[0]) == len(tables[1]) \
+        and len(tables[0]) in TABLES_PER_LANE and len(meta) == 1
+    check.expect(lanes_ok, "curve tables and metadata SRAM found",
+                 f"lane 0: {len(tables.get(0, []))}, lane 1: {len(tables.get(1, []))}, metadata: {len(meta)}")
+    if not lanes_ok:
+        return
+
+    everything = tables[0] + tables[1] + meta
+    for inst in everything:
+        name = inst.getName()
+        box = inst.getBBox()
+        orient = inst.getOrient()
+        check.expect(orient == "MY", f"{name} orientation", orient)
+        check.expect(orient not in TURNED, f"{name} not turned by 90 degrees", orient)
+        check.expect(inst.getPlacementStatus() in ("FIRM", "LOCKED", "COVER"), f"{name} fixed",
+                     inst.getPlacementStatus())
+        check.expect(box.xMin() % grid == 0 and box.yMin() % grid == 0 and on_grid(box.xMin(), core.xMin(), site_width),
+                     f"{name} on manufacturing and site grid", f"({um(block, box.xMin()):.3f}, {um(block, box.yMin()):.3f})")
+
+        # Pin side: every signal pin on the east edge, and on an M4 track
+        signal = [term for term in inst.getITerms() if term.getSigType() not in ("POWER", "GROUND")]
+        east = all(term.getBBox().xMax() == box.xMax() for term in signal)
+        check.expect(east and signal, f"{name} pins face east", f"{len(signal)} pins")
+        centres = {(term.getBBox().yMin() + term.getBBox().yMax()) // 2 for term in signal}
+        check.expect(m4_y and centres <= set(m4_y), f"{name} pins on M4 tracks")
+
+        # Pin channel: free width east of the pin edge, up to the next
+        # SRAM that shares rows with this one, or the core edge
+        limit = core.xMax()
+        for other in everything:
+            other_box = other.getBBox()
+            overlaps = other_box.yMin() < box.yMax() and other_box.yMax() > box.yMin()
+            if other is not inst and overlaps and other_box.xMin() >= box.xMax():
+                limit = min(limit, other_box.xMin())
+        channel = um(block, limit - box.xMax())
+        check.expect(channel >= MIN_PIN_CHANNEL_UM, f"{name} pin channel", f"{channel:.2f} um (at least {MIN_PIN_CHANNEL_UM})")
+
+    for lane, edge in ((0, "north"), (1, "south")):
+        for inst in tables[lane]:
+            box = inst.getBBox()
+            flush = box.yMax() == core.yMax() if edge == "north" else box.yMin() == core.yMin()
+            check.expect(flush, f"{inst.getName()} against the {edge} edge")
+            start = (box.xMin() - core.xMin()) / width
+            end = (box.xMax() - core.xMin()) / width
+            check.expect(start >= TABLE_BAND[0] - 1e-6 and end <= TABLE_BAND[1] + 1e-6,
+                         f"{inst.getName()} within the table band", f"{100 * start:.1f}% to {100 * end:.1f}% of the width")
+        rows = {inst.getBBox().yMin() for inst in tables[lane]}
+        check.expect(len(rows) == 1, f"lane {lane} tables in one row")
+
+    box = meta[0].getBBox()
+    check.expect(box.yMax() == core.yMax(), f"{meta[0].getName()} against the north edge")
+    check.expect(box.xMax() - core.xMin() <= width / 3, f"{meta[0].getName()} in the western third",
+                 f"east edge at {100 * (box.xMax() - core.xMin()) / width:.1f}% of the width")
+
+
+def check_pins(check, block):
+    die = block.getDieArea()
+    edges = {}
+    supply_layers = set()
+    for bterm in block.getBTerms():
+        name = bterm.getName()
+        box = bterm.getBBox()
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            for pin in bterm.getBPins():
+                supply_layers.update(shape.getTechLayer().getName() for shape in pin.getBoxes())
+            continue
+        if box.xMin() == die.xMin():
+            side = "west"
+        elif box.xMax() == die.xMax():
+            side = "east"
+        elif box.yMin() == die.yMin():
+            side = "south"
+        elif box.yMax() == die.yMax():
+            side = "north"
+        else:
+            side = "inside"
+        edges[name] = (side, box)
+    wanted = {"s_axis": "west", "m_axis": "east"}
+    misplaced = []
+    for name, (side, _) in edges.items():
+        prefix = re.match(r"^(s_axis|m_axis)_", name)
+        expected = wanted[prefix.group(1)] if prefix else "south"
+        if side != expected:
+            misplaced.append(f"{name} on {side}")
+    check.expect(edges and not misplaced, "pins on their edges", ", ".join(misplaced[:5]))
+    check.expect(supply_layers == {TOP_LAYER}, "supply pins on the M7 straps", " ".join(sorted(supply_layers)))
+    for bus in ("s_axis_tdata", "m_axis_tdata"):
+        heights = [edges.get(f"{bus}[{bit}]", (None, None))[1] for bit in range(96)]
+        ordered = all(heights) and all(heights[bit].yMin() > heights[bit + 1].yMin() for bit in range(95))
+        check.expect(ordered, f"{bus} in bit order", "bit 0 north, bit 95 south")
+
+
+def check_layers(check, block, record, config):
+    tech = block.getTech()
+    top = tech.findLayer(TOP_LAYER).getRoutingLevel()
+    check.expect(make_setting(config, "MAX_ROUTING_LAYER") == TOP_LAYER, "MAX_ROUTING_LAYER in the ORFS config",
+                 str(make_setting(config, "MAX_ROUTING_LAYER")))
+    check.expect(record.get("max_routing_layer") == TOP_LAYER, "top routing layer of the flow",
+                 str(record.get("max_routing_layer")))
+    above = set()
+    for bterm in block.getBTerms():
+        for pin in bterm.getBPins():
+            for box in pin.getBoxes():
+                if box.getTechLayer().getRoutingLevel() > top:
+                    above.add(bterm.getName())
+    for net in block.getNets():
+        for swire in net.getSWires():
+            for wire in swire.getWires():
+                layer = wire.getTechLayer()
+                if layer and layer.getRoutingLevel() > top:
+                    above.add(net.getName())
+    check.expect(not above, f"nothing above {TOP_LAYER}", ", ".join(sorted(above)[:5]))
+
+
+def main():
+    arguments = [word for word in sys.argv[1:] if word != "--"]
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--build", default="build/flow")
+    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--plant-fault", action="store_true")
+    options = parser.parse_args(arguments)
+
+    if options.plant_fault:
+        plant_fault(options.build)
+        return 0
+
+    check = Checker()
+    with open(os.path.join(options.build, "reports", "floorplan.json")) as handle:
+        record = json.load(handle)
+    _, block = load_block(os.path.join(options.build, "results", "3_4_detail_place.odb"))
+    check_utilization(check, options.build, record)
+    check_outline(check, block, record)
+    check_macros(check, block)
+    check_pins(check, block)
+    check_layers(check, block, record, options.config)
+    print(f"{check.passed} passed, {check.failed} failed")
+    return 1 if check.failed or not check.passed else 0
+
+
+if __name__ == "__main__":
+    try:
+        status = main()
+    except Exception as error:
+        print(f"check_floorplan: could not run: {error!r}")
+        status = 2
+    sys.stdout.flush()
+    sys.exit(status)

@@ -1,0 +1,20 @@
+# ----------------------------------------------------------------------------
+# detail_place.tcl
+# Legalization and detailed placement
+# ----------------------------------------------------------------------------
+
+source flow/scripts/common.tcl
+
+open_stage $results_dir/3_3_repair.odb constraints/flow.sdc
+
+detailed_placement
+improve_placement
+optimize_mirroring
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+
+write_db $results_dir/3_4_detail_place.odb
