@@ -66,9 +66,11 @@ export M7_STRAP_PITCH ?= 6.912
 
 # ==== Placement ====
 
-export PLACE_DENSITY ?= 0.66
+export PLACE_DENSITY  ?= 0.66
+export VT_SLVT_TARGET ?= 22
+export VT_SWAP_SLACK  ?= 100
 
-PLACE_SETTINGS = $(PLACE_DENSITY) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ASAP7_USE_VT) $(DONT_USE_CELLS)
+PLACE_SETTINGS = $(PLACE_DENSITY) $(VT_SLVT_TARGET) $(VT_SWAP_SLACK) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ASAP7_USE_VT) $(DONT_USE_CELLS)
 
 # ==== Content stamps ====
 
@@ -90,7 +92,7 @@ $(eval $(call stamp,pdn,$(RESULTS)/2_1_floorplan.odb flow/scripts/pdn.tcl $(TCL)
 $(eval $(call stamp,scan_swap,$(RESULTS)/2_2_pdn.odb flow/scripts/scan_swap.tcl $(TCL),$(ASAP7_USE_VT)))
 $(eval $(call stamp,global_place,$(RESULTS)/2_3_scan.odb flow/scripts/global_place.tcl $(TCL) $(SDC),$(PLACE_SETTINGS)))
 $(eval $(call stamp,scan_stitch,$(RESULTS)/3_1_global_place.odb flow/scripts/scan_stitch.tcl $(TCL) $(SDC),$(SCAN_CHAINS)))
-$(eval $(call stamp,repair,$(RESULTS)/3_2_scan_stitch.odb flow/scripts/repair_design.tcl $(TCL) $(SDC),$(PLACE_SETTINGS)))
+$(eval $(call stamp,repair,$(RESULTS)/3_2_scan_stitch.odb flow/scripts/repair_design.tcl flow/scripts/vt_mix.tcl $(TCL) $(SDC),$(PLACE_SETTINGS)))
 $(eval $(call stamp,detail_place,$(RESULTS)/3_3_repair.odb flow/scripts/detail_place.tcl $(TCL) $(SDC),$(PLACE_SETTINGS)))
 $(eval $(call stamp,report,$(RESULTS)/3_4_detail_place.odb flow/scripts/report.tcl flow/scripts/vt_mix.tcl $(TCL) constraints/func.sdc,$(ASAP7_USE_VT)))
 

@@ -129,9 +129,9 @@ k + 3 to k + w + 2         every unit is in reset and all beats in flight are di
 after k + w + 3            ``s_axis_tready`` may rise; the block is in bypass
 =========================  ==========================================================
 
-The shortest pulse is 4 cycles (w = 4). A shorter pulse resets every unit,
-but a beat offered in the first cycle after it may be accepted before the
-leaves assert and is then discarded. After every reset, output beats come
+The shortest pulse is 4 cycles (w = 4). A pulse of 1 or 2 cycles resets
+every unit, but a beat offered in the first cycle after it may be accepted
+before the leaves assert and is then discarded. After every reset, output beats come
 only from beats accepted after the reset, and the first beat offered after
 reset is accepted as soon as ``s_axis_tready`` rises.
 

@@ -524,7 +524,7 @@ pipe), so a unit enters reset three edges after ``core_rst_n`` is first
 sampled low and leaves it three edges after it is first sampled high. The
 trunk also drives the port handshakes one cycle ahead of the leaves. The
 shortest reset pulse is the tree depth behind the pin register plus two,
-4 cycles. A pulse of 1 to 3 cycles still resets every unit, but a beat
+4 cycles. A pulse of 1 or 2 cycles still resets every unit, but a beat
 offered right after it may be accepted before the leaves assert and is then
 discarded. The port behaviour during and after reset is given in the
 interface description.

@@ -3,7 +3,7 @@
 # Bit-exact reference model of Taupo-DTM
 # ----------------------------------------------------------------------------
 
-NUM_WINDOWS = 3
+NUM_WINDOWS = 2
 
 PACKET_TYPE = 0x40
 WINDOW_STRIDE = 16

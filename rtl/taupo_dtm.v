@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module taupo_dtm #(
-  parameter NUM_WINDOWS = 3
+  parameter NUM_WINDOWS = 2
 ) (
   input  wire        core_clk,
   input  wire        core_rst_n,

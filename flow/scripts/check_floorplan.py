@@ -72,7 +72,7 @@ def macros_by_role(block):
     for inst in block.getInsts():
         name = inst.getMaster().getName()
         if name == TABLE_MASTER:
-            match = re.search(r"u_lane_([01])\W+u_table_(\d+)\W", inst.getName())
+            match = re.search(r"u_lane_([01])\W", inst.getName())
             lane = int(match.group(1)) if match else None
             tables.setdefault(lane, []).append(inst)
         elif name == META_MASTER:

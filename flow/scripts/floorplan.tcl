@@ -46,14 +46,17 @@ puts [format "Synthesized cells %d, %.1f um2, macros %.1f um2, %d flops add %.1f
 # ==== Macros by role ====
 
 # Lane and window come from the instance name, whatever the hierarchy
-# separator of the netlist.
+# separator of the netlist. The window is either in the table's own name
+# (u_table_1) or the index of the generate block around it (table_port[1]).
 set tables {}
 set meta_ram ""
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
+  set name [$inst getName]
   if {$master_name eq "fakeram7_256x34"} {
-    if {![regexp {u_lane_([01])\W+u_table_([0-9]+)\W} [$inst getName] -> lane window]} {
-      error "curve table [$inst getName] names no lane and window"
+    if {![regexp {u_lane_([01])\W} $name -> lane] ||
+        !([regexp {u_table_([0-9]+)\W} $name -> window] || [regexp {\[([0-9]+)\]\W*u_table\W} $name -> window])} {
+      error "curve table $name names no lane and window"
     }
     dict set tables $lane $window $inst
   } elseif {$master_name eq "fakeram7_128x64"} {

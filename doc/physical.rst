@@ -1,0 +1,258 @@
+.. ----------------------------------------------------------------------------
+.. physical.rst
+.. Physical plan of the Taupo-DTM hard macro
+.. ----------------------------------------------------------------------------
+
+==================================
+Taupo-DTM Physical Implementation
+==================================
+
+1. Outline
+==========
+
+1.1 Area
+--------
+
+Taupo-DTM is one flat ASAP7 block. Its outline is a rectangle with the long
+side west to east, along the pixel flow, sized for 56% utilization at the
+start of global placement. Utilization counts every instance over the core
+area: the standard cells with every flip-flop already a scan flip-flop, the
+well taps and end caps, and the seven SRAMs. The area that sets the outline
+at the current RTL is given below.
+
+=============================================  ==============
+Item                                           Area (um2)
+=============================================  ==============
+Synthesized standard cells (@CELLS@ cells)     @CELL_AREA@
+Scan growth, @FLOPS@ DFFHQN to SDFH            @SCAN_GROWTH@
+Taps and end caps                              @TAP_AREA@
+Six fakeram7_256x34 and one fakeram7_128x64    @MACRO_AREA@
+Total                                          @TOTAL_AREA@
+Core at 56%                                    @CORE_AREA@
+=============================================  ==============
+
+The scan growth is 0.0729 um2 a flop, the difference between SDFHx1
+(1.35 um wide) and DFFHQNx1 (1.08 um). The outline is fixed at RTL freeze,
+so the floorplan stage derives it again from each synthesized netlist and
+writes the result to ``reports/floorplan.json``.
+
+1.2 Core and die
+----------------
+
+The core height is rounded to a multiple of 2.16 um, which is a whole number
+of rows (0.27 um) and of M4 tracks (0.048 um). An SRAM placed flush with the
+north or the south core edge then has its pins on M4 tracks. The height is
+taken near the square root of the area over the aspect ratio of 1.6, and the
+width, a multiple of 0.216 um, takes up the remaining area. The taps depend
+on the outline, so the outline is solved twice, the second time with the tap
+area of the first. The die adds a margin of 2.16 um on every side for the
+pins. The outline at the current RTL is given below.
+
+=====================  ==========================
+Quantity               Value
+=====================  ==========================
+Core                   @CORE_W@ x @CORE_H@ um
+Aspect ratio           @ASPECT@
+Die                    @DIE_W@ x @DIE_H@ um
+Utilization at start   @UTIL@%
+=====================  ==========================
+
+2. SRAM placement
+=================
+
+2.1 Positions
+-------------
+
+Lane 0 computes the even pixel in the north half of the block and lane 1 the
+odd pixel in the south half. Each lane's curve tables stand in one row, lane
+0 flush with the north core edge and lane 1 flush with the south edge. A row
+runs from 28% to 62% of the core width from the west edge, with the first
+table's west edge at 28%, the last table's east edge at 62% and the others
+spread evenly between them. The metadata SRAM stands flush with the north
+edge, its west edge at 9% of the width, in the western third beside the
+packet decoder and the curve builder. The SRAMs are listed below.
+
+========================================  ================  ==============  ======  ============
+Instance                                  Macro             Size (um)       Orient  Edge
+========================================  ================  ==============  ======  ============
+``u_pixel_pipe/u_lane_0/u_table_N/u_ram``  fakeram7_256x34   8.93 x 42.00    MY      north
+``u_pixel_pipe/u_lane_1/u_table_N/u_ram``  fakeram7_256x34   8.93 x 42.00    MY      south
+``u_meta_ram/u_ram``                      fakeram7_128x64   16.72 x 21.60   MY      north
+========================================  ================  ==============  ======  ============
+
+Every SRAM has its signal pins on its west side in the kit's view, and every
+one is mirrored about the y axis (MY) so that the pins face east, towards
+the read registers and the interpolation logic. No SRAM is turned by 90
+degrees. The flow finds the SRAMs by their master and reads the lane and
+window from the instance name, so it follows the netlist's hierarchy
+separator and ``NUM_WINDOWS``. The x origins lie on the 0.054 um site grid
+and the y origins on the M4 track grid.
+
+2.2 Pin channels
+----------------
+
+Each SRAM has its own pin channel between its pin edge and the next SRAM to
+the east. A curve table has 79 signal pins at a pitch of 0.528 um on M4 along
+its 42 um side. The channel holds the 34 read registers that capture
+``rd_out`` in the cycle after the read, and the hold buffers on the 43 data,
+address and write inputs. The SRAM views ask for 50 ps of hold at every
+corner, so up to five buffers an input are allowed for. The cell and routing
+needs of one channel are derived below.
+
+===================================================  ===============
+Need                                                 Width (um)
+===================================================  ===============
+34 SDFHx1 and 215 BUFx2, 104 um of row over 155 rows  0.67
+Same, at half density                                 1.35
+Two M3 tracks a pin for the escape, 79 x 2 x 0.036    5.69
+Row halo at the pin edge                              1.08
+Channel minimum, routing and halo                     6.8
+===================================================  ===============
+
+The routing need sets the minimum of 6.8 um. At the current outline each
+curve table has @CHANNEL@ um, and the metadata SRAM @META_CHANNEL@ um. A soft
+blockage @KEEPOUT@ um wide along each pin edge keeps the global placer's logic
+out of the pin escape, while the legalizer and the hold buffers inserted
+after the clock tree may still use it. Rows stop 1.08 um from an SRAM's sides
+and 0.54 um from its top and bottom.
+
+3. Pins
+=======
+
+Pins lie on the die edge, 0.24 um long, on M4 for the west and east edges
+and on M5 for the south edge, each on a routing track. The north edge has no
+pins. The order along each edge is given below.
+
+=======  =====  ===========================================================================
+Edge     Layer  Order
+=======  =====  ===========================================================================
+west     M4     north to south: ``s_axis_tdata[0]`` to ``[47]``, ``s_axis_tvalid``,
+                ``s_axis_tready``, ``s_axis_tuser[0]``, ``s_axis_tuser[1]``,
+                ``s_axis_tlast``, ``s_axis_tdata[48]`` to ``[95]``
+east     M4     north to south: ``m_axis_tdata[0]`` to ``[47]``, ``m_axis_tvalid``,
+                ``m_axis_tready``, ``m_axis_tuser``, ``m_axis_tlast``,
+                ``m_axis_tdata[48]`` to ``[95]``
+south    M5     ``scan_in[i]`` at (i + 0.3)/8 and ``scan_out[i]`` at (i + 0.7)/8 of the
+                width, ``scan_en`` at 23.5% and ``core_rst_n`` at 25%, ``core_clk``
+                at mid-width or in the nearest pin channel of the south row
+=======  =====  ===========================================================================
+
+Pixel 0 (bits 47:0) enters and leaves in the north half beside lane 0, and
+pixel 1 in the south half beside lane 1. The pins of a bus are spread evenly
+over the core height, in bit order. Every switching port gets a BUFx2 beside
+its pin after global placement, and the flop that captures or drives the
+port sits next to that buffer.
+
+4. Power grid
+=============
+
+4.1 Block grid
+--------------
+
+The block has one supply pair, VDD and VSS. The standard cells get rails on
+M1 and M2 along the rows, and the block has straps on M5, M6 and M7 that
+cross every SRAM. The SRAM supply pins are M4 bars across the macro, which
+the M5 straps reach by V4 vias. The grid is given below.
+
+=====  =========  ==========  ============  ==========  ====================
+Layer  Direction  Width (um)  Pitch (um)    Offset      Use
+=====  =========  ==========  ============  ==========  ====================
+M1     horizontal 0.018       0.54          rows        cell rails
+M2     horizontal 0.018       0.54          rows        cell rails
+M5     vertical   0.120       5.4 a pair    0.300       over cells and SRAMs
+M6     horizontal 0.288       5.4 a pair    0.513       over cells and SRAMs
+M7     vertical   0.544       @M7_PITCH@ a net    1.0   block supply pins
+=====  =========  ==========  ============  ==========  ====================
+
+VDD and VSS alternate on M7 every half pitch, so each 8.93 um wide curve table
+lies under at least one strap of each net. The vias between the M6 and M7
+straps are placed with a cut pitch of 0.34 um by 0.08 um, because pdngen's
+default packs V6 cuts 34 nm apart where the rule deck asks for 45 nm. The M7
+straps are the block's supply pins. M8 and M9 belong to the chip and carry
+nothing of the block.
+
+4.2 Chip straps for static IR drop
+----------------------------------
+
+The chip's M8 grid lands on the block's M7 straps. Static IR drop is computed
+with the block fed only where a chip M8 strap crosses an M7 strap of the same
+net. The chip is assumed to run horizontal M8 straps for VDD and for VSS at a
+pitch of 30 um for each net, VDD on the lines 7.5 um + 30 k um and VSS on
+the lines 22.5 um + 30 k um above the die's south edge. Every crossing of
+such a line with an M7 strap of the same net is one feed point. The limit is
+2% of the supply on each net, with 1.5 mW in each fakeram7_256x34 and 1.0 mW
+in the fakeram7_128x64.
+
+5. Clock
+========
+
+``core_clk`` enters on the south edge and is the only clock. Integrated clock
+gates (ICGx1 behind ``dtm_clock_gate``, test enable on ``scan_en``) stop the
+lanes, the builder, the decoder and the input register. Each lane's curve
+SRAMs have a gate of their own, enabled by the lane advance, a builder write
+or reset, so the SRAM clock pins sit behind that gate. The tree is built
+after placement. Before that, the SRAM clock pins are taken off their nets,
+and after it they are hung on the register tree at the point whose latency
+matches the read registers, so that the SRAMs are not put on a separate
+macro tree that would clock them early. Clock nets are routed on M4 to M7.
+
+6. Layers
+=========
+
+Signals are routed on M2 to M7 and clocks on M4 to M7. M1 carries cell pins
+and rails only. The SRAMs obstruct M1 to M4, so signals cross them on M5 to
+M7. The block uses nothing above M7, and the floorplan check holds the pins,
+the grid and the flow settings to that.
+
+7. Scan chains
+==============
+
+Synthesis maps every flip-flop to DFFHQNx1, with DFFHQx4 kept out because it
+has no scan twin. After the power grid, each DFFHQN is rebuilt as SDFH of the
+same drive and flavour, with D, CLK and QN on the same nets and SE on
+``scan_en``. No flop has an asynchronous reset, so none needs a bypass.
+
+After global placement the flops are split by x into eight chains of
+near-equal length, one an eighth of the flops. A chain climbs the west half
+of its share and comes back down the east half, walking the rows in bands of
+2.16 um in alternate directions, so that it starts near ``scan_in[i]`` and
+ends near ``scan_out[i]``. The tie cell that held ``scan_out[i]`` low in the
+RTL is removed, and the last flop's QN drives the port. SDFH has only QN, so
+every stage inverts the shifted data. There is one clock, so no chain needs a
+lockup latch. The order of every chain is written to
+``results/scan_chains.txt`` for the shift simulation.
+
+8. Threshold voltage mix
+========================
+
+Synthesis maps with RVT, LVT and SLVT cells. RVT is named first and so gives
+the flip-flops, ties, taps and the port buffers. SLVT may be at most 28% of
+the logic cells and RVT must be at least 30%, counting neither taps nor
+SRAMs. ``flow/scripts/vt_mix.tcl`` counts the cells of a database by flavour
+and fails when either limit is missed.
+
+9. Flow
+=======
+
+Synthesis runs in ORFS with ``flow/config.mk``. The later stages are the
+project's own OpenROAD scripts, each saving a database, with the slow (SS)
+and fast (FF) corners loaded from the start. The stages are given below.
+
+====================  ==============================  =========================================
+Stage                 Script                          Result
+====================  ==============================  =========================================
+synthesis             ORFS ``make synth``             ``results/1_synth.v``
+floorplan             ``floorplan.tcl``               ``results/2_1_floorplan.odb``
+power grid            ``pdn.tcl``                     ``results/2_2_pdn.odb``
+scan swap             ``scan_swap.tcl``               ``results/2_3_scan.odb``
+global placement      ``global_place.tcl``            ``results/3_1_global_place.odb``
+scan stitch           ``scan_stitch.tcl``             ``results/3_2_scan_stitch.odb``
+repair                ``repair_design.tcl``           ``results/3_3_repair.odb``
+detailed placement    ``detail_place.tcl``            ``results/3_4_detail_place.odb``
+report                ``report.tcl``                  ``reports/`` and ``placed.png``
+====================  ==============================  =========================================
+
+Placement and repair read ``constraints/flow.sdc``, which is the functional
+mode with ``scan_en`` free, so that the scan paths and the ``scan_en``
+fan-out are repaired too. The report times the placed block with
+``constraints/func.sdc``.
