@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module dtm_curve_builder #(
-  parameter NUM_WINDOWS = 3
+  parameter NUM_WINDOWS = 2
 ) (
   input  wire                          clk,
   input  wire                          rst,

@@ -1,6 +1,6 @@
 // ----------------------------------------------------------------------------
 // dtm_multiplier.v
-// Two-stage carry-save multiply-add
+// Booth carry-save multiply-add with its stage register
 // ----------------------------------------------------------------------------
 
 module dtm_multiplier #(
@@ -16,16 +16,45 @@ module dtm_multiplier #(
   input  wire [A_WIDTH-1:0] a,
   input  wire [B_WIDTH-1:0] b,
   input  wire [P_WIDTH-1:0] addend,
-  output wire [P_WIDTH-1:0] product
+  output reg  [P_WIDTH-1:0] sum,
+  output reg  [P_WIDTH-1:0] carry
 );
 
-  // product = OFFSET + addend +/- a * b modulo 2^P_WIDTH, with b unsigned
-  // and a signed or unsigned. A partial product bit is inverted where its
-  // weight is negative (the sign bit of a signed a, or every bit when
-  // negated), and one constant row pays back the inversions and adds OFFSET,
-  // so no row needs sign extension.
+  // sum + carry = OFFSET + addend +/- a * b modulo 2^P_WIDTH, with b
+  // unsigned and a signed or unsigned. The final addition belongs to the
+  // next stage, where it can merge with other terms.
+  //
+  // Each radix-4 Booth row is a two's complement word with its sign bit
+  // inverted, and one constant row pays back the inversions, the last row's
+  // negate bit and OFFSET, so no row needs sign extension. A row's negate
+  // bit sits in the empty low bits of the row above.
 
-  localparam ROWS = B_WIDTH + (ADDEND != 0) + 1;
+  localparam DIGITS = B_WIDTH / 2 + 1;
+  localparam WORD   = A_WIDTH + 2;
+  localparam PLACED = P_WIDTH + 2 * DIGITS + WORD;
+
+  // ==== Constant row ====
+
+  function [P_WIDTH-1:0] constant_row;
+    input integer unused;
+    reg [P_WIDTH-1:0] total;
+    integer i;
+    begin
+      total = OFFSET;
+      for (i = 0; i < DIGITS; i = i + 1) begin
+        if (2 * i + WORD - 1 < P_WIDTH) begin
+          total = total - ({{(P_WIDTH-1){1'b0}}, 1'b1} << (2 * i + WORD - 1));
+        end
+      end
+      if ((NEGATE != 0) && (2 * (DIGITS - 1) < P_WIDTH)) begin
+        total = total + ({{(P_WIDTH-1){1'b0}}, 1'b1} << (2 * (DIGITS - 1)));
+      end
+      constant_row = total;
+    end
+  endfunction
+
+  localparam [P_WIDTH-1:0] CONSTANT = constant_row(0);
+  localparam               ROWS     = DIGITS + (ADDEND != 0) + 1;
 
   // ==== Reduction schedule ====
 
@@ -59,63 +88,52 @@ module dtm_multiplier #(
 
   localparam LEVELS = level_count(ROWS);
 
-  // ==== Inversion mask and constant row ====
+  // ==== Booth rows ====
 
-  function [A_WIDTH-1:0] inversion_mask;
-    input integer unused;
-    integer j;
-    begin
-      for (j = 0; j < A_WIDTH; j = j + 1) begin
-        inversion_mask[j] = (NEGATE != 0) ^ ((A_SIGNED != 0) && (j == A_WIDTH - 1));
-      end
-    end
-  endfunction
+  wire [B_WIDTH+2:0]  b_padded;
+  wire [WORD-1:0]     a_word;
+  wire [WORD-1:0]     a_double;
+  wire [DIGITS-1:0]   negative;
+  wire [P_WIDTH-1:0]  tree [0:(LEVELS+1)*ROWS-1];
 
-  localparam [A_WIDTH-1:0] INVERT = inversion_mask(0);
-
-  function [P_WIDTH-1:0] constant_row;
-    input integer unused;
-    reg [P_WIDTH-1:0] total;
-    integer i;
-    integer j;
-    begin
-      total = OFFSET;
-      for (i = 0; i < B_WIDTH; i = i + 1) begin
-        for (j = 0; j < A_WIDTH; j = j + 1) begin
-          if (INVERT[j] && (i + j < P_WIDTH)) begin
-            total = total - ({{(P_WIDTH-1){1'b0}}, 1'b1} << (i + j));
-          end
-        end
-      end
-      constant_row = total;
-    end
-  endfunction
-
-  localparam [P_WIDTH-1:0] CONSTANT = constant_row(0);
-
-  // ==== Partial products ====
-
-  wire [P_WIDTH-1:0] tree [0:(LEVELS+1)*ROWS-1];
+  assign b_padded = {2'b00, b, 1'b0};
+  assign a_word   = {{2{(A_SIGNED != 0) & a[A_WIDTH-1]}}, a};
+  assign a_double = {a_word[WORD-2:0], 1'b0};
 
   genvar level;
   genvar group;
   genvar row;
 
   generate
-    for (row = 0; row < B_WIDTH; row = row + 1) begin : partial
-      wire [A_WIDTH-1:0]         bits;
-      wire [P_WIDTH+A_WIDTH-1:0] placed;
+    for (row = 0; row < DIGITS; row = row + 1) begin : digit
+      wire              one;
+      wire              two;
+      wire [WORD-1:0]   selected;
+      wire [WORD-1:0]   signed_word;
+      wire [PLACED-1:0] placed;
 
-      assign bits   = ({A_WIDTH{b[row]}} & a) ^ INVERT;
-      assign placed = {{P_WIDTH{1'b0}}, bits} << row;
+      assign one  = b_padded[2*row+1] ^ b_padded[2*row];
+      assign two  = (b_padded[2*row+2] & ~b_padded[2*row+1] & ~b_padded[2*row]) |
+                    (~b_padded[2*row+2] & b_padded[2*row+1] & b_padded[2*row]);
+
+      assign negative[row] = b_padded[2*row+2] ^ (NEGATE != 0);
+
+      assign selected    = ({WORD{one}} & a_word) | ({WORD{two}} & a_double);
+      assign signed_word = selected ^ {WORD{negative[row]}};
+
+      if (row == 0) begin : first
+        assign placed = {{(PLACED-WORD){1'b0}}, ~signed_word[WORD-1], signed_word[WORD-2:0]};
+      end
+      else begin : other
+        assign placed = {{(PLACED-WORD-2){1'b0}}, ~signed_word[WORD-1], signed_word[WORD-2:0], 1'b0, negative[row-1]}
+                        << (2 * row - 2);
+      end
 
       assign tree[row] = placed[P_WIDTH-1:0];
     end
-  endgenerate
 
-  generate
     if (ADDEND != 0) begin : addend_row
-      assign tree[B_WIDTH] = addend;
+      assign tree[DIGITS] = addend;
     end
   endgenerate
 
@@ -157,16 +175,9 @@ module dtm_multiplier #(
 
   // ==== Carry-save register ====
 
-  reg [P_WIDTH-1:0] sum;
-  reg [P_WIDTH-1:0] carry;
-
   always @(posedge clk) begin
     sum   <= tree[LEVELS*ROWS];
     carry <= tree[LEVELS*ROWS + 1];
   end
-
-  // ==== Final addition ====
-
-  assign product = sum + carry;
 
 endmodule

@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module dtm_pixel_lane #(
-  parameter NUM_WINDOWS = 3,
+  parameter NUM_WINDOWS = 2,
   parameter LANE        = 0
 ) (
   input  wire                          clk,
@@ -16,8 +16,8 @@ module dtm_pixel_lane #(
   input  wire [7:0]                    table_address,
   input  wire [33:0]                   table_data,
 
-  input  wire [NUM_WINDOWS-2:0]        active_4,
   input  wire [(NUM_WINDOWS-1)*12-1:0] weight_5,
+  input  wire [12:0]                   weight_total_5,
   input  wire                          layered_6,
   input  wire [5:0]                    saturation_11,
   input  wire                          bypass_12,
@@ -32,14 +32,13 @@ module dtm_pixel_lane #(
 
   // ==== Stage 1: maxRGB, leading one, index, fraction ====
 
-  wire [15:0] peak;
   wire [3:0]  position;
   wire [3:0]  step;
   wire [10:0] fraction;
 
   dtm_normaliser u_normaliser (
     .pixel    (pixel_in),
-    .peak     (peak),
+    .peak     (),
     .position (position),
     .step     (step),
     .fraction (fraction)
@@ -66,14 +65,30 @@ module dtm_pixel_lane #(
 
   assign address = (|table_write) ? table_address : {position_1, step_1};
 
+  dtm_table_ram u_table_0 (
+    .clk        (table_clk),
+    .write      (table_write[0]),
+    .address    (address),
+    .write_data (table_data),
+    .read_data  (read_data[33:0])
+  );
+
+  dtm_table_ram u_table_1 (
+    .clk        (table_clk),
+    .write      (table_write[1]),
+    .address    (address),
+    .write_data (table_data),
+    .read_data  (read_data[67:34])
+  );
+
   generate
-    for (w = 0; w < NUM_WINDOWS; w = w + 1) begin : table_port
-      dtm_table_ram u_table (
+    if (NUM_WINDOWS > 2) begin : third_window
+      dtm_table_ram u_table_2 (
         .clk        (table_clk),
-        .write      (table_write[w]),
+        .write      (table_write[2]),
         .address    (address),
         .write_data (table_data),
-        .read_data  (read_data[w*34 +: 34])
+        .read_data  (read_data[101:68])
       );
     end
   endgenerate
@@ -109,17 +124,24 @@ module dtm_pixel_lane #(
 
   generate
     for (w = 0; w < NUM_WINDOWS; w = w + 1) begin : interpolation
+      wire [29:0] sum;
+      wire [29:0] carry;
+
       dtm_multiplier #(
         .A_WIDTH (14),
         .B_WIDTH (11),
-        .P_WIDTH (30)
+        .P_WIDTH (30),
+        .OFFSET  (30'h100)
       ) u_multiplier (
         .clk     (clk),
         .a       (word_3[w*34+20 +: 14]),
         .b       (fraction_3),
-        .addend  ({1'b0, word_3[w*34 +: 20], 9'h100}),
-        .product (interpolated[w*30 +: 30])
+        .addend  ({1'b0, word_3[w*34 +: 20], 9'h0}),
+        .sum     (sum),
+        .carry   (carry)
       );
+
+      assign interpolated[w*30 +: 30] = sum + carry;
     end
   endgenerate
 
@@ -135,9 +157,9 @@ module dtm_pixel_lane #(
     fraction_4 <= fraction_3;
   end
 
-  // Windows beyond the active count read tables that may never have been
-  // written, so their differences are forced to zero rather than trusting a
-  // zero weight to cancel unknown data.
+  // A window beyond the active count may read a table that was never
+  // written. Its weight is zero, and the blend's Booth rows for a zero
+  // weight are zero whatever the difference, so no mask is needed.
   reg [20:0]            value_0_5;
   reg [ELLIPSES*22-1:0] difference_5;
 
@@ -148,12 +170,7 @@ module dtm_pixel_lane #(
   generate
     for (w = 1; w < NUM_WINDOWS; w = w + 1) begin : difference
       always @(posedge clk) begin
-        if (active_4[w-1]) begin
-          difference_5[(w-1)*22 +: 22] <= {1'b0, interpolated[w*30+9 +: 21]} - {1'b0, interpolated[29:9]};
-        end
-        else begin
-          difference_5[(w-1)*22 +: 22] <= 22'd0;
-        end
+        difference_5[(w-1)*22 +: 22] <= {1'b0, interpolated[w*30+9 +: 21]} - {1'b0, interpolated[29:9]};
       end
     end
   endgenerate
@@ -177,12 +194,13 @@ module dtm_pixel_lane #(
   dtm_blend #(
     .NUM_WINDOWS (NUM_WINDOWS)
   ) u_blend (
-    .clk         (clk),
-    .layered     (layered_6),
-    .value_0     (value_0_5),
-    .difference  (difference_5),
-    .weight      (weight_5),
-    .level       (level_9)
+    .clk          (clk),
+    .layered      (layered_6),
+    .value_0      (value_0_5),
+    .difference   (difference_5),
+    .weight       (weight_5),
+    .weight_total (weight_total_5),
+    .level        (level_9)
   );
 
   reg [47:0] pixel_6;
@@ -230,7 +248,9 @@ module dtm_pixel_lane #(
 
   // ==== Stages 10 and 11: gain ====
 
-  wire [35:0] gain_product;
+  wire [35:0] gain_sum;
+  wire [35:0] gain_carry;
+  wire [35:0] gain;
 
   dtm_multiplier #(
     .A_WIDTH (20),
@@ -243,31 +263,51 @@ module dtm_pixel_lane #(
     .a       (level_9),
     .b       (reciprocal_9),
     .addend  (36'd0),
-    .product (gain_product)
+    .sum     (gain_sum),
+    .carry   (gain_carry)
   );
+
+  assign gain = gain_sum + gain_carry;
 
   reg [47:0] pixel_10;
   reg [3:0]  position_10;
   reg [19:0] level_10;
 
+  always @(posedge clk) begin
+    pixel_10    <= pixel_9;
+    position_10 <= position_9;
+    level_10    <= level_9;
+  end
+
+  // maxRGB again, for the channel distances
+  wire [15:0] peak_10;
+
+  dtm_normaliser u_peak (
+    .pixel    (pixel_10),
+    .peak     (peak_10),
+    .position (),
+    .step     (),
+    .fraction ()
+  );
+
   reg [47:0] pixel_11;
+  reg [15:0] peak_11;
   reg [3:0]  position_11;
   reg [19:0] level_11;
   reg [19:0] gain_11;
 
   always @(posedge clk) begin
-    pixel_10    <= pixel_9;
-    position_10 <= position_9;
-    level_10    <= level_9;
-
     pixel_11    <= pixel_10;
+    peak_11     <= peak_10;
     position_11 <= position_10;
     level_11    <= level_10;
-    gain_11     <= gain_product[35:16];
+    gain_11     <= gain[35:16];
   end
 
   // ==== Stages 12 and 13: saturation weight, distances, bypass ====
 
+  wire [25:0] saturation_sum;
+  wire [25:0] saturation_carry;
   wire [25:0] saturation_product;
 
   dtm_multiplier #(
@@ -281,28 +321,23 @@ module dtm_pixel_lane #(
     .a       (gain_11),
     .b       (saturation_11),
     .addend  (26'd0),
-    .product (saturation_product)
+    .sum     (saturation_sum),
+    .carry   (saturation_carry)
   );
 
-  reg [47:0] pixel_12;
+  assign saturation_product = saturation_sum + saturation_carry;
+
+  reg [15:0] peak_12;
+  reg [47:0] distance_12;
   reg [3:0]  position_12;
   reg [19:0] level_12;
 
   always @(posedge clk) begin
-    pixel_12    <= pixel_11;
+    peak_12     <= peak_11;
+    distance_12 <= {peak_11 - pixel_11[47:32], peak_11 - pixel_11[31:16], peak_11 - pixel_11[15:0]};
     position_12 <= position_11;
     level_12    <= level_11;
   end
-
-  wire [15:0] peak_12;
-
-  dtm_normaliser u_peak (
-    .pixel    (pixel_12),
-    .peak     (peak_12),
-    .position (),
-    .step     (),
-    .fraction ()
-  );
 
   // Distances are normalised like the mantissa, so the drop rounds at a
   // fixed bit: rnd(gain * distance, position) = rnd(gain * (distance << (15 - position)), 15).
@@ -325,9 +360,9 @@ module dtm_pixel_lane #(
 
   always @(posedge clk) begin
     weighted_gain_13 <= weighted_gain;
-    distance_13      <= {(peak_12 - pixel_12[47:32]) << normalise,
-                         (peak_12 - pixel_12[31:16]) << normalise,
-                         (peak_12 - pixel_12[15:0])  << normalise};
+    distance_13      <= {distance_12[47:32] << normalise,
+                         distance_12[31:16] << normalise,
+                         distance_12[15:0]  << normalise};
     level_13         <= level;
   end
 
@@ -338,6 +373,8 @@ module dtm_pixel_lane #(
   // which is then clipped to 0..65535.
   generate
     for (c = 0; c < 3; c = c + 1) begin : channel
+      wire [40:0] sum;
+      wire [40:0] carry;
       wire [40:0] product;
 
       dtm_multiplier #(
@@ -351,8 +388,11 @@ module dtm_pixel_lane #(
         .a       (weighted_gain_13),
         .b       (distance_13[c*16 +: 16]),
         .addend  ({6'd0, level_13, 15'h3FFF}),
-        .product (product)
+        .sum     (sum),
+        .carry   (carry)
       );
+
+      assign product = sum + carry;
 
       always @(posedge clk) begin
         if (product[40]) begin

@@ -4,7 +4,7 @@
 // ----------------------------------------------------------------------------
 
 module dtm_pixel_pipe #(
-  parameter NUM_WINDOWS = 3
+  parameter NUM_WINDOWS = 2
 ) (
   input  wire                          clk,
   input  wire                          rst,
@@ -52,20 +52,25 @@ module dtm_pixel_pipe #(
   localparam PIPE_DEPTH = 15;
   localparam ELLIPSES   = NUM_WINDOWS - 1;
 
-  // ==== Clock gates ====
+  // ==== Beat flags ====
 
-  reg  [PIPE_DEPTH:1] valid;
-  reg  [PIPE_DEPTH:1] sof;
-  reg  [PIPE_DEPTH:1] last;
+  reg [PIPE_DEPTH:1] valid;
+  reg [PIPE_DEPTH:1] sof;
+  reg [PIPE_DEPTH:1] last;
+  reg                row_end;
+
+  // ==== Clock gates ====
 
   wire lane_enable;
   wire table_enable;
   wire window_enable;
+  wire row_enable;
   wire frame_enable;
   wire ramp_enable;
   wire lane_clk;
   wire table_clk;
   wire window_clk;
+  wire row_clk;
   wire frame_clk;
   wire ramp_clk;
 
@@ -77,6 +82,7 @@ module dtm_pixel_pipe #(
   assign lane_enable   = rst | (advance & (in_valid | ~pipe_empty));
   assign table_enable  = lane_enable | (|table_write);
   assign window_enable = advance & valid[1];
+  assign row_enable    = advance & valid[1] & (sof[1] | row_end);
   assign frame_enable  = advance & valid[1] & sof[1];
   assign ramp_enable   = advance & valid[2] & sof[2];
 
@@ -101,6 +107,13 @@ module dtm_pixel_pipe #(
     .gated_clk   (window_clk)
   );
 
+  dtm_clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (row_enable),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
   dtm_clock_gate u_frame_gate (
     .clk         (clk),
     .enable      (frame_enable),
@@ -115,7 +128,7 @@ module dtm_pixel_pipe #(
     .gated_clk   (ramp_clk)
   );
 
-  // ==== Beat control ====
+  // ==== Beat shift ====
 
   always @(posedge lane_clk) begin
     if (rst) begin
@@ -167,20 +180,17 @@ module dtm_pixel_pipe #(
     end
   end
 
+  // saturation holds stages 2 to 11, six bits each, stage 2 lowest
   reg [12:2]         bypass;
   reg [6:2]          layered;
   reg [6*10-1:0]     saturation;
   reg [ELLIPSES-1:0] active_2;
-  reg [ELLIPSES-1:0] active_3;
-  reg [ELLIPSES-1:0] active_4;
 
   always @(posedge lane_clk) begin
-    bypass        <= {bypass[11:2], bypass_1};
-    layered       <= {layered[5:2], layered_1};
-    saturation    <= {saturation[6*9-1:0], saturation_1};
-    active_2      <= active_1;
-    active_3      <= active_2;
-    active_4      <= active_3;
+    bypass     <= {bypass[11:2], bypass_1};
+    layered    <= {layered[5:2], layered_1};
+    saturation <= {saturation[6*9-1:0], saturation_1};
+    active_2   <= active_1;
   end
 
   // ==== Window geometry copies ====
@@ -213,7 +223,6 @@ module dtm_pixel_pipe #(
 
   reg [11:0] column;
   reg [12:0] line;
-  reg        row_end;
 
   always @(posedge window_clk) begin
     if (sof[1]) begin
@@ -232,6 +241,8 @@ module dtm_pixel_pipe #(
 
   // ==== Window weights ====
 
+  wire [ELLIPSES*12-1:0] weight_next_0;
+  wire [ELLIPSES*12-1:0] weight_next_1;
   wire [ELLIPSES*12-1:0] weight_0;
   wire [ELLIPSES*12-1:0] weight_1;
 
@@ -242,8 +253,9 @@ module dtm_pixel_pipe #(
       ) u_weight_0 (
         .clk            (lane_clk),
         .accumulate_clk (window_clk),
+        .row_clk        (row_clk),
         .new_frame      (sof[1]),
-        .new_row        (row_end),
+        .last           (last[1]),
         .q_start        (ell_q_start_0[e*56 +: 56]),
         .dq_row         (ell_dq_row_0[e*56 +: 56]),
         .dq_x           (ell_dq_x_0[e*56 +: 56]),
@@ -257,6 +269,7 @@ module dtm_pixel_pipe #(
         .shift          (shift[e*4 +: 4]),
         .box            (box[e*52 +: 52]),
         .ramp           (ramp[e*24 +: 24]),
+        .weight_next    (weight_next_0[e*12 +: 12]),
         .weight         (weight_0[e*12 +: 12])
       );
 
@@ -265,8 +278,9 @@ module dtm_pixel_pipe #(
       ) u_weight_1 (
         .clk            (lane_clk),
         .accumulate_clk (window_clk),
+        .row_clk        (row_clk),
         .new_frame      (sof[1]),
-        .new_row        (row_end),
+        .last           (last[1]),
         .q_start        (ell_q_start_1[e*56 +: 56]),
         .dq_row         (ell_dq_row_1[e*56 +: 56]),
         .dq_x           (ell_dq_x_1[e*56 +: 56]),
@@ -280,47 +294,66 @@ module dtm_pixel_pipe #(
         .shift          (shift[e*4 +: 4]),
         .box            (box[e*52 +: 52]),
         .ramp           (ramp[e*24 +: 24]),
+        .weight_next    (weight_next_1[e*12 +: 12]),
         .weight         (weight_1[e*12 +: 12])
       );
+    end
+  endgenerate
+
+  reg [12:0] weight_total_0;
+  reg [12:0] weight_total_1;
+
+  generate
+    if (ELLIPSES > 1) begin : two_ellipses
+      always @(posedge lane_clk) begin
+        weight_total_0 <= weight_next_0[11:0] + weight_next_0[23:12];
+        weight_total_1 <= weight_next_1[11:0] + weight_next_1[23:12];
+      end
+    end
+    else begin : one_ellipse
+      always @(posedge lane_clk) begin
+        weight_total_0 <= {1'b0, weight_next_0};
+        weight_total_1 <= {1'b0, weight_next_1};
+      end
     end
   endgenerate
 
   // ==== Lanes ====
 
   dtm_pixel_lane #(
-    .NUM_WINDOWS   (NUM_WINDOWS),
-    .LANE          (0)
+    .NUM_WINDOWS    (NUM_WINDOWS),
+    .LANE           (0)
   ) u_lane_0 (
-    .clk           (lane_clk),
-    .table_clk     (table_clk),
-    .pixel_in      (in_data[47:0]),
-    .table_write   (table_write),
-    .table_address (table_address),
-    .table_data    (table_data),
-    .active_4      (active_4),
-    .weight_5      (weight_0),
-    .layered_6     (layered[6]),
-    .saturation_11 (saturation[6*9 +: 6]),
-    .bypass_12     (bypass[12]),
-    .pixel_out     (out_data[47:0])
+    .clk            (lane_clk),
+    .table_clk      (table_clk),
+    .pixel_in       (in_data[47:0]),
+    .table_write    (table_write),
+    .table_address  (table_address),
+    .table_data     (table_data),
+    .weight_5       (weight_0),
+    .weight_total_5 (weight_total_0),
+    .layered_6      (layered[6]),
+    .saturation_11  (saturation[6*9 +: 6]),
+    .bypass_12      (bypass[12]),
+    .pixel_out      (out_data[47:0])
   );
 
   dtm_pixel_lane #(
-    .NUM_WINDOWS   (NUM_WINDOWS),
-    .LANE          (1)
+    .NUM_WINDOWS    (NUM_WINDOWS),
+    .LANE           (1)
   ) u_lane_1 (
-    .clk           (lane_clk),
-    .table_clk     (table_clk),
-    .pixel_in      (in_data[95:48]),
-    .table_write   (table_write),
-    .table_address (table_address),
-    .table_data    (table_data),
-    .active_4      (active_4),
-    .weight_5      (weight_1),
-    .layered_6     (layered[6]),
-    .saturation_11 (saturation[6*9 +: 6]),
-    .bypass_12     (bypass[12]),
-    .pixel_out     (out_data[95:48])
+    .clk            (lane_clk),
+    .table_clk      (table_clk),
+    .pixel_in       (in_data[95:48]),
+    .table_write    (table_write),
+    .table_address  (table_address),
+    .table_data     (table_data),
+    .weight_5       (weight_1),
+    .weight_total_5 (weight_total_1),
+    .layered_6      (layered[6]),
+    .saturation_11  (saturation[6*9 +: 6]),
+    .bypass_12      (bypass[12]),
+    .pixel_out      (out_data[95:48])
   );
 
 endmodule

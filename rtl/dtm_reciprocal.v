@@ -40,7 +40,9 @@ module dtm_reciprocal (
 
   // base - rnd(slope * fraction, 11) is computed as one floor,
   // (base * 2^11 + 1023 - slope * fraction) >> 11.
-  wire [27:0] product;
+  wire [27:0] sum;
+  wire [27:0] carry;
+  wire [27:0] interpolated;
 
   dtm_multiplier #(
     .A_WIDTH (12),
@@ -52,11 +54,14 @@ module dtm_reciprocal (
     .a       (slope),
     .b       (fraction),
     .addend  ({base, 11'd1023}),
-    .product (product)
+    .sum     (sum),
+    .carry   (carry)
   );
 
+  assign interpolated = sum + carry;
+
   always @(posedge clk) begin
-    reciprocal <= product[27:11];
+    reciprocal <= interpolated[27:11];
   end
 
 endmodule

@@ -8,9 +8,10 @@ module dtm_window_weight #(
 ) (
   input  wire        clk,
   input  wire        accumulate_clk,
+  input  wire        row_clk,
 
   input  wire        new_frame,
-  input  wire        new_row,
+  input  wire        last,
   input  wire [55:0] q_start,
   input  wire [55:0] dq_row,
   input  wire [55:0] dq_x,
@@ -26,6 +27,7 @@ module dtm_window_weight #(
   input  wire [51:0] box,
   input  wire [23:0] ramp,
 
+  output reg  [11:0] weight_next,
   output reg  [11:0] weight
 );
 
@@ -33,38 +35,53 @@ module dtm_window_weight #(
 
   // ==== Forward differencing ====
 
-  // accumulate_clk ticks once for every beat entering stage 2, so q holds
-  // the quadratic form of the beat in stage 2.
+  // accumulate_clk ticks for every beat entering stage 2, so q holds the
+  // quadratic form of the beat in stage 2. row_clk ticks only for a beat
+  // that starts a frame or a row. Both candidate sums are formed before the
+  // row end flag selects one, because that flag fans out to every window.
+  reg         new_row;
   reg  [55:0] q;
   reg  [55:0] x_difference;
   reg  [55:0] row_q;
   reg  [55:0] row_difference;
   reg  [55:0] row_x_difference;
 
-  wire [55:0] q_next;
-  wire [55:0] x_difference_next;
-  wire [55:0] row_difference_next;
+  wire [55:0] q_along;
+  wire [55:0] q_down;
+  wire [55:0] x_along;
+  wire [55:0] x_down;
 
-  assign q_next              = (new_row ? row_q : q) + (new_row ? row_difference : x_difference);
-  assign x_difference_next   = (new_row ? row_x_difference : x_difference) + (new_row ? step_xy : step_x);
-  assign row_difference_next = row_difference + step_y;
+  assign q_along = q + x_difference;
+  assign q_down  = row_q + row_difference;
+  assign x_along = x_difference + step_x;
+  assign x_down  = row_x_difference + step_xy;
 
   always @(posedge accumulate_clk) begin
+    new_row <= last;
     if (new_frame) begin
-      q                <= q_start;
-      x_difference     <= dq_x;
+      q            <= q_start;
+      x_difference <= dq_x;
+    end
+    else if (new_row) begin
+      q            <= q_down;
+      x_difference <= x_down;
+    end
+    else begin
+      q            <= q_along;
+      x_difference <= x_along;
+    end
+  end
+
+  always @(posedge row_clk) begin
+    if (new_frame) begin
       row_q            <= q_start;
       row_difference   <= dq_row;
       row_x_difference <= dq_x;
     end
     else begin
-      q            <= q_next;
-      x_difference <= x_difference_next;
-      if (new_row) begin
-        row_q            <= q_next;
-        row_difference   <= row_difference_next;
-        row_x_difference <= x_difference_next;
-      end
+      row_q            <= q_down;
+      row_difference   <= row_difference + step_y;
+      row_x_difference <= x_down;
     end
   end
 
@@ -106,6 +123,8 @@ module dtm_window_weight #(
   // ramp is 2^23 / (width >> shift) and the shifted distance is at most
   // width >> shift, so the product never passes 2^23 and the clamp at 2048
   // is never reached.
+  wire [23:0] sum;
+  wire [23:0] carry;
   wire [23:0] product;
 
   dtm_multiplier #(
@@ -119,8 +138,11 @@ module dtm_window_weight #(
     .a       (ramp),
     .b       (distance_3),
     .addend  (24'd0),
-    .product (product)
+    .sum     (sum),
+    .carry   (carry)
   );
+
+  assign product = sum + carry;
 
   reg zero_4;
   reg full_4;
@@ -132,16 +154,22 @@ module dtm_window_weight #(
 
   // ==== Weight ====
 
-  always @(posedge clk) begin
+  // weight_next also feeds the sum of the lane's weights, formed beside
+  // this register for the blend normaliser.
+  always @(*) begin
     if (zero_4) begin
-      weight <= 12'd0;
+      weight_next = 12'd0;
     end
     else if (full_4) begin
-      weight <= 12'd2048;
+      weight_next = 12'd2048;
     end
     else begin
-      weight <= product[23:12];
+      weight_next = product[23:12];
     end
+  end
+
+  always @(posedge clk) begin
+    weight <= weight_next;
   end
 
 endmodule
