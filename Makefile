@@ -43,6 +43,12 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 SYNTH_INPUTS   = $(VERILOG_FILES) flow/config.mk $(SDC_FILE)
 SYNTH_SETTINGS = $(ASAP7_USE_VT) $(SYNTH_ARGS) $(ABC_AREA) $(SYNTH_HIERARCHICAL) $(DONT_USE_CELLS)
 
+# ==== OpenROAD stages ====
+
+# After synthesis the scan flops and clock gates may be resized, so these
+# stages keep only the platform's bars on the smallest cells.
+export FLOW_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
+
 # ==== Floorplan ====
 
 export CORE_UTILIZATION  ?= 56
@@ -58,7 +64,7 @@ export SCAN_CHAINS       ?= 8
 
 FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_MARGIN) $(TABLE_BAND) \
                      $(META_OFFSET) $(PIN_CHANNEL) $(CHANNEL_KEEPOUT) $(MACRO_HALO) $(TAP_DISTANCE) \
-                     $(SCAN_CHAINS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ASAP7_USE_VT) $(DONT_USE_CELLS)
+                     $(SCAN_CHAINS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ASAP7_USE_VT)
 
 # ==== Power grid ====
 
@@ -70,7 +76,7 @@ export PLACE_DENSITY  ?= 0.66
 export VT_SLVT_TARGET ?= 22
 export VT_SWAP_SLACK  ?= 100
 
-PLACE_SETTINGS = $(PLACE_DENSITY) $(VT_SLVT_TARGET) $(VT_SWAP_SLACK) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ASAP7_USE_VT) $(DONT_USE_CELLS)
+PLACE_SETTINGS = $(PLACE_DENSITY) $(VT_SLVT_TARGET) $(VT_SWAP_SLACK) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ASAP7_USE_VT) $(FLOW_DONT_USE)
 
 # ==== Content stamps ====
 
@@ -162,3 +168,21 @@ check-floorplan-fault: $(RESULTS)/3_4_detail_place.odb
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# ==== Continuous integration ====
+
+# The bench, mutants and flow through placement, then the early sign-off and
+# the floorplan check on the placed block. The full sign-off runs outside CI.
+CI_BUILD   ?= build/ci
+CI_CORES   ?= 8
+SIGNOFF     = signoff run signoff/taupo_dtm.toml -j $(CI_CORES)
+
+.PHONY: ci ci-function ci-flow
+ci: ci-function ci-flow
+
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out $(CI_BUILD)/signoff/function
+
+ci-flow:
+	$(MAKE) --no-print-directory place check-floorplan check-floorplan-fault BUILD=$(CI_BUILD)/flow NUM_CORES=$(CI_CORES)
+	$(SIGNOFF) --early $(CI_BUILD)/flow/results/3_4_detail_place.odb --out $(CI_BUILD)/signoff/early

@@ -31,8 +31,8 @@ reading of the plan and the requirements.
        as well, so B5 is lost or the order becomes B4, B6, B5.
      - high
      - ``m_axis_tready`` drives the load enable of the output register and its
-       two-entry skid buffer directly. Its registered copy feeds the lane
-       advance.
+       two-entry skid buffer directly. The lane advance is registered and
+       derived from the occupancy of those three places (see S2).
      - bench run ``test=backpressure``
    * - R2
      - The start-of-frame beat offered right after a packet's last beat is

@@ -48,10 +48,11 @@ receiver may hold ``m_axis_tready`` low until it sees ``m_axis_tvalid``.
 
 ``m_axis_tready`` is the one input used before it is captured. It selects
 directly whether the output register loads the next beat, from the pipeline
-or the two-entry skid buffer. Its registered copy and the occupancy of the
-output register and skid buffer give the lane advance, which stops the
-pipeline before the skid buffer can overflow and keeps the pipeline moving
-while the output is empty.
+or the two-entry skid buffer. The lane advance is a flip-flop set from the
+occupancy of the output register and skid buffer, counting the beat now
+leaving the pipeline and no beat leaving the port. It stops the pipeline
+before the three places can overflow and keeps the pipeline moving while the
+output is empty, whatever ``m_axis_tready`` does.
 
 Output beats leave in the order of the accepted pixel beats, one output beat
 for each input pixel beat, with the same start-of-frame and end-of-line
@@ -59,8 +60,7 @@ flags.
 
 With the output never back-pressured, a pixel beat accepted at edge n leaves
 on ``m_axis`` with ``m_axis_tvalid`` high after edge n + PIPE_DEPTH + 2, where
-PIPE_DEPTH is the depth of the pixel pipe (section 10 of the
-specification). The two further cycles are the input register and the output
+PIPE_DEPTH is the depth of the pixel pipe, 15, so the latency is 17 cycles. The two further cycles are the input register and the output
 register.
 
 3. Requests on one resource

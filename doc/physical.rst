@@ -72,20 +72,21 @@ spread evenly between them. The metadata SRAM stands flush with the north
 edge, its west edge at 9% of the width, in the western third beside the
 packet decoder and the curve builder. The SRAMs are listed below.
 
-========================================  ================  ==============  ======  ============
-Instance                                  Macro             Size (um)       Orient  Edge
-========================================  ================  ==============  ======  ============
-``u_pixel_pipe/u_lane_0/u_table_N/u_ram``  fakeram7_256x34   8.93 x 42.00    MY      north
-``u_pixel_pipe/u_lane_1/u_table_N/u_ram``  fakeram7_256x34   8.93 x 42.00    MY      south
-``u_meta_ram/u_ram``                      fakeram7_128x64   16.72 x 21.60   MY      north
-========================================  ================  ==============  ======  ============
+======================================================  ================  =============  ======  =====
+Instance                                                Macro             Size (um)      Orient  Edge
+======================================================  ================  =============  ======  =====
+``u_pixel_pipe/u_lane_0/table_port[w].u_table/u_ram``    fakeram7_256x34   8.93 x 42.00   MY      north
+``u_pixel_pipe/u_lane_1/table_port[w].u_table/u_ram``    fakeram7_256x34   8.93 x 42.00   MY      south
+``u_meta_ram/u_ram``                                    fakeram7_128x64   16.72 x 21.60  MY      north
+======================================================  ================  =============  ======  =====
 
 Every SRAM has its signal pins on its west side in the kit's view, and every
 one is mirrored about the y axis (MY) so that the pins face east, towards
 the read registers and the interpolation logic. No SRAM is turned by 90
 degrees. The flow finds the SRAMs by their master and reads the lane and
-window from the instance name, so it follows the netlist's hierarchy
-separator and ``NUM_WINDOWS``. The x origins lie on the 0.054 um site grid
+window from the instance name, either ``u_table_w`` or the generate block
+``table_port[w]``, so it follows the netlist's hierarchy separator and
+``NUM_WINDOWS``. There are ``NUM_WINDOWS`` tables in each row. The x origins lie on the 0.054 um site grid
 and the y origins on the M4 track grid.
 
 2.2 Pin channels
@@ -99,19 +100,19 @@ address and write inputs. The SRAM views ask for 50 ps of hold at every
 corner, so up to five buffers an input are allowed for. The cell and routing
 needs of one channel are derived below.
 
-===================================================  ===============
-Need                                                 Width (um)
-===================================================  ===============
-34 SDFHx1 and 215 BUFx2, 104 um of row over 155 rows  0.67
-Same, at half density                                 1.35
-Two M3 tracks a pin for the escape, 79 x 2 x 0.036    5.69
-Row halo at the pin edge                              1.08
-Channel minimum, routing and halo                     6.8
-===================================================  ===============
+=====================================================  ==========
+Need                                                   Width (um)
+=====================================================  ==========
+34 SDFHx1 and 215 BUFx2, 104 um of row over 155 rows   0.67
+The same at half density                               1.35
+Two M3 tracks a pin for the escape, 79 x 2 x 0.036 um  5.69
+Row halo at the pin edge                               1.08
+Channel minimum, routing and halo                      6.8
+=====================================================  ==========
 
 The routing need sets the minimum of 6.8 um. At the current outline each
 curve table has @CHANNEL@ um, and the metadata SRAM @META_CHANNEL@ um. A soft
-blockage @KEEPOUT@ um wide along each pin edge keeps the global placer's logic
+blockage 3.24 um wide along each pin edge keeps the global placer's logic
 out of the pin escape, while the legalizer and the hold buffers inserted
 after the clock tree may still use it. Rows stop 1.08 um from an SRAM's sides
 and 0.54 um from its top and bottom.
@@ -154,15 +155,15 @@ M1 and M2 along the rows, and the block has straps on M5, M6 and M7 that
 cross every SRAM. The SRAM supply pins are M4 bars across the macro, which
 the M5 straps reach by V4 vias. The grid is given below.
 
-=====  =========  ==========  ============  ==========  ====================
-Layer  Direction  Width (um)  Pitch (um)    Offset      Use
-=====  =========  ==========  ============  ==========  ====================
-M1     horizontal 0.018       0.54          rows        cell rails
-M2     horizontal 0.018       0.54          rows        cell rails
-M5     vertical   0.120       5.4 a pair    0.300       over cells and SRAMs
-M6     horizontal 0.288       5.4 a pair    0.513       over cells and SRAMs
-M7     vertical   0.544       @M7_PITCH@ a net    1.0   block supply pins
-=====  =========  ==========  ============  ==========  ====================
+=====  ==========  ==========  ===============  ======  ====================
+Layer  Direction   Width (um)  Pitch (um)       Offset  Use
+=====  ==========  ==========  ===============  ======  ====================
+M1     horizontal  0.018       0.54             rows    cell rails
+M2     horizontal  0.018       0.54             rows    cell rails
+M5     vertical    0.120       5.4 a pair       0.300   over cells and SRAMs
+M6     horizontal  0.288       5.4 a pair       0.513   over cells and SRAMs
+M7     vertical    0.544       6.912 a net      1.0     block supply pins
+=====  ==========  ==========  ===============  ======  ====================
 
 VDD and VSS alternate on M7 every half pitch, so each 8.93 um wide curve table
 lies under at least one strap of each net. The vias between the M6 and M7
@@ -226,10 +227,14 @@ lockup latch. The order of every chain is written to
 ========================
 
 Synthesis maps with RVT, LVT and SLVT cells. RVT is named first and so gives
-the flip-flops, ties, taps and the port buffers. SLVT may be at most 28% of
-the logic cells and RVT must be at least 30%, counting neither taps nor
-SRAMs. ``flow/scripts/vt_mix.tcl`` counts the cells of a database by flavour
-and fails when either limit is missed.
+the flip-flops, ties, taps and the port buffers. ABC takes SLVT wherever it
+is faster, also far off the critical paths, so the repair stage moves the
+SLVT cells with the most setup slack to LVT, which has the same footprint,
+until SLVT is down to 22% of the logic cells. A cell whose slack has fallen
+below 100 ps by its turn stays SLVT. SLVT may be at most 28% of the logic
+cells and RVT must be at least 30%, counting neither taps nor SRAMs.
+``flow/scripts/vt_mix.tcl`` counts the cells of a database by flavour and
+fails when either limit is missed.
 
 9. Flow
 =======

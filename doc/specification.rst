@@ -529,7 +529,7 @@ offered right after it may be accepted before the leaves assert and is then
 discarded. The port behaviour during and after reset is given in the
 interface description.
 
-A reset clears the valid bits of the pipeline, the skid buffers, the frame
+A reset clears the valid bits of the pipeline, the output skid buffer, the frame
 and line counters, the bank select, the packet decoder, the builder's
 sequencer and its parameter-valid flag. The block therefore returns to
 bypass, the curve tables are treated as empty, and the frame height is 0.
@@ -538,7 +538,40 @@ Table contents and data registers are not reset.
 10. Pipeline and latency
 ========================
 
-PIPELINE_PLACEHOLDER
+The pixel pipe is 15 stages deep (``PIPE_DEPTH``). Every multiplier takes
+two stages, the first ending in a carry-save register and the second doing
+the final add. The stages of a lane and of the window weighting are given
+below, counted from the beat's entry into the pipe.
+
+=======  ======================================================  ==============================================
+Stage    Lane                                                    Window weighting
+=======  ======================================================  ==============================================
+1        maxRGB, leading-one position, index and fraction         frame flags copied at start of frame
+2        table address to the SRAMs, SRAM read                    Q accumulators step as the beat enters
+3        read data registered at once                             level, inner and outer test, box test
+4        interpolation products, first half                       ramp product, first half
+5        interpolation add, differences to window 0               weight
+6        blend products, first half, normaliser table             (weights enter the blend)
+7        blend products rounded, operands chosen by mode
+8        shared blend multiplier and reciprocal, first half
+9        blend add and clip give the level, reciprocal add
+10, 11   gain
+12, 13   saturation weight, channel distances, bypass and black
+14, 15   drop per channel, subtract, round and saturate
+=======  ======================================================  ==============================================
+
+The bypass, blend mode, saturation weight and window count are copied in
+stage 1 as the start-of-frame beat enters and then travel with each beat.
+The window steps, box and ramp terms are copied in stages 2 and 3 as the
+start-of-frame beat passes, when the accumulators load their start values.
+Bypass and black pass through the same datapath with level 16 m and gain
+2^(p + 4), which returns every channel exactly, so the input pixel travels
+only to stage 12.
+
+The latency from acceptance at ``s_axis`` to the output beat is
+``PIPE_DEPTH`` + 2 = 17 cycles when the output is not back-pressured. The
+two further cycles are the input register and the output register, so the
+pipe leaves seven cycles of the 24-cycle bound unused.
 
 11. Memories
 ============

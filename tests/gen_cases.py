@@ -673,6 +673,7 @@ def stall_write():
     run = Run("stall_write", 808)
     rng = run.rng
     width, lines = 16, 2
+    last = width * lines - 1
 
     def cheap(height):
         curve = curve_fields(rng, 3000, num_anchors=rng.randrange(3))
@@ -680,12 +681,29 @@ def stall_write():
         return packet_beats(rng, 2 * width, height, 1, panel_peak=3000, windows=[window],
                             saturation_enable=1)
 
+    # The lanes stop two cycles after ready falls, once the output register
+    # and its skid are full, so a stall anchored on the beat accepted k cycles
+    # before the frame's last one holds that last beat at stage 2 - k. The
+    # stall outlasts the packet and its build, so the builder's first table
+    # write comes while the lanes are held, and the next frame ends it.
     run.packet(cheap(lines), expect="built")
+    for _ in range(3):
+        for stage in range(1, 5):
+            offset = stage - 2
+            beats = cheap(lines)
+            length = len(beats) + build_cycles(beats) + 200
+            stall = dict(stall=(max(offset, 0), length))
+            run.frame(width, lines, options={last + min(offset, 0): stall})
+            run.packet(beats, expect="built")
+            run.frame(width, 1, options={0: dict(release=True)})
+            run.frame(width, lines - 1, sof=False)
+
+    # Stalls from six beats early to thirty cycles late, long and short
     for offset in range(-6, 31):
-        anchor = width * lines - 1 + min(offset, 0)
         beats = cheap(lines)
         length = len(beats) + build_cycles(beats) + 100 if offset % 2 else 90 + 37 * (offset % 7)
-        run.frame(width, lines, options={anchor: dict(stall=(max(offset, 0), length))})
+        stall = dict(stall=(max(offset, 0), length))
+        run.frame(width, lines, options={last + min(offset, 0): stall})
         run.packet(beats, expect="built")
         run.frame(width, 1, options={0: dict(release=True)})
         run.frame(width, lines - 1, sof=False)

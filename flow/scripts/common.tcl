@@ -67,7 +67,7 @@ proc read_corners {} {
 
 proc set_flow_rules {} {
   global platform_dir
-  set_dont_use [get_lib_cells $::env(DONT_USE_CELLS)]
+  set_dont_use [get_lib_cells $::env(FLOW_DONT_USE)]
   source $platform_dir/setRC.tcl
 }
 

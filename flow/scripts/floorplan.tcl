@@ -47,7 +47,8 @@ puts [format "Synthesized cells %d, %.1f um2, macros %.1f um2, %d flops add %.1f
 
 # Lane and window come from the instance name, whatever the hierarchy
 # separator of the netlist. The window is either in the table's own name
-# (u_table_1) or the index of the generate block around it (table_port[1]).
+# (u_table_1) or the index of the generate block around it (table_port[1],
+# which odb keeps with escaped brackets).
 set tables {}
 set meta_ram ""
 foreach inst [$block getInsts] {
@@ -55,7 +56,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {$master_name eq "fakeram7_256x34"} {
     if {![regexp {u_lane_([01])\W} $name -> lane] ||
-        !([regexp {u_table_([0-9]+)\W} $name -> window] || [regexp {\[([0-9]+)\]\W*u_table\W} $name -> window])} {
+        !([regexp {u_table_([0-9]+)\W} $name -> window] || [regexp {\[([0-9]+)\\?\]\W*u_table\W} $name -> window])} {
       error "curve table $name names no lane and window"
     }
     dict set tables $lane $window $inst
@@ -113,10 +114,11 @@ proc place_srams {} {
     }
   }
   set meta_height [dbu_to_um [[$meta_ram getMaster] getHeight]]
+  set meta_width  [dbu_to_um [[$meta_ram getMaster] getWidth]]
   set x [expr {$core_x + round($::env(META_OFFSET) * $core_width / $site_width) * $site_width}]
   set y [expr {$core_y + $core_height - $meta_height}]
   place_sram $meta_ram $x $y
-  return [expr {$pitch - $table_width}]
+  return [list [expr {$pitch - $table_width}] [expr {$first - $x - $meta_width}]]
 }
 
 proc destroy_taps {} {
@@ -157,9 +159,9 @@ for {set pass 1} {$pass <= 3} {incr pass} {
     -core_area [list $core_x $core_y [expr {$core_x + $core_width}] [expr {$core_y + $core_height}]]
   source $platform_dir/openRoad/make_tracks.tcl
   set_routing_rules
-  set channel [place_srams]
-  if {$channel < $::env(PIN_CHANNEL)} {
-    error [format "pin channels of %.2f um are below %.2f um" $channel $::env(PIN_CHANNEL)]
+  lassign [place_srams] channel meta_channel
+  if {min($channel, $meta_channel) < $::env(PIN_CHANNEL)} {
+    error [format "pin channels of %.2f and %.2f um, below %.2f um" $channel $meta_channel $::env(PIN_CHANNEL)]
   }
   tapcell -distance $::env(TAP_DISTANCE) \
     -tapcell_master TAPCELL_ASAP7_75t_$primary_vt -endcap_master TAPCELL_ASAP7_75t_$primary_vt \
@@ -168,7 +170,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   set start_utilization [expr {($cell_area + $scan_growth + $macro_area + $measured) / ($core_width * $core_height)}]
   puts [format "Pass %d: core %.3f x %.3f um, taps %.1f um2, utilization %.2f%%" \
     $pass $core_width $core_height $measured [expr {100 * $start_utilization}]]
-  if {abs($measured - $taps) < 0.002 * $core_area} {
+  if {abs($measured - $taps) < 0.002 * $core_area || $pass == 3} {
     break
   }
   set taps $measured
@@ -189,7 +191,8 @@ foreach inst [concat [dict values [dict get $tables 0]] [dict values [dict get $
 
 # ==== Pins ====
 
-# Pins are 0.24 um long on the die edge, on the tracks of M4 (west and east) and M5 (south).
+# Pins are 0.24 um long on the die edge, on the tracks of M4 (west and east)
+# and M5 (south).
 set die_width  [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
@@ -275,6 +278,7 @@ set record [dict create \
   planned_utilization_pct [expr {100 * $start_utilization}] \
   table_band              $::env(TABLE_BAND) \
   pin_channel_um          $channel \
+  meta_channel_um         $meta_channel \
   min_pin_channel_um      $::env(PIN_CHANNEL) \
   min_routing_layer       $::env(MIN_ROUTING_LAYER) \
   max_routing_layer       $::env(MAX_ROUTING_LAYER)]

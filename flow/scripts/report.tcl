@@ -36,6 +36,14 @@ puts [exec cat $reports_dir/timing_summary.txt]
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports_dir/electrical.txt
 
+# ==== Congestion ====
+
+# A trial global route, not saved, with the platform's 25% layer adjustment.
+# Its usage and overflow table goes to the log, and the report file is only
+# written where some gcell overflows.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+global_route -allow_congestion -verbose -congestion_report_file $reports_dir/congestion.rpt
+
 # ==== Area and utilization ====
 
 set counts [dict create logic 0 buffers 0 ties 0 flops 0 taps 0 all 0]
@@ -110,4 +118,5 @@ puts [exec cat $reports_dir/placed.json]
 
 save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $reports_dir/placed.png
-save_image -width 2400 $reports_dir/placed_grid.png
+save_image -width 2400 -display_option {Nets/Power true} -display_option {Nets/Ground true} \
+  $reports_dir/placed_grid.png

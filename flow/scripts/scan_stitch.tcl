@@ -14,7 +14,9 @@ set block [ord::get_db_block]
 # Chains take equal shares of the flops by x, one eighth of the die each.
 # A chain climbs the west half of its share and comes back down the east
 # half, so that it starts near scan_in and ends near scan_out on the south
-# edge. Rows are walked in bands of 2.16 um, alternating direction.
+# edge. Rows are walked in bands of 2.16 um, alternating direction, and a
+# windowed 2-opt then undoes the long hops that sparse bands leave, with
+# both ends of the chain kept.
 set flops {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -36,17 +38,42 @@ proc serpentine {flops upward} {
     lassign $flop inst x y
     set row [expr {int(floor($y / $band))}]
     set along [expr {$row % 2 ? -$x : $x}]
-    lappend keyed [list [expr {$upward ? $row : -$row}] $along $inst]
-  }
-  set ordered {}
-  foreach entry [lsort -real -index 1 $keyed] {
-    lappend ordered $entry
+    lappend keyed [list [expr {$upward ? $row : -$row}] $along $flop]
   }
   set result {}
-  foreach entry [lsort -integer -index 0 $ordered] {
+  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
     lappend result [lindex $entry 2]
   }
   return $result
+}
+
+proc hop {order i j} {
+  lassign [lindex $order $i] - xi yi
+  lassign [lindex $order $j] - xj yj
+  return [expr {abs($xi - $xj) + abs($yi - $yj)}]
+}
+
+proc untangle {order window} {
+  set last [expr {[llength $order] - 1}]
+  for {set pass 0} {$pass < 10} {incr pass} {
+    set improved 0
+    for {set i 0} {$i < $last - 1} {incr i} {
+      set stop [expr {min($last, $i + $window)}]
+      for {set j [expr {$i + 2}]} {$j < $stop} {incr j} {
+        set gain [expr {[hop $order $i $j] + [hop $order [expr {$i + 1}] [expr {$j + 1}]]
+                        - [hop $order $i [expr {$i + 1}]] - [hop $order $j [expr {$j + 1}]]}]
+        if {$gain < -1e-6} {
+          set order [concat [lrange $order 0 $i] [lreverse [lrange $order [expr {$i + 1}] $j]] \
+                            [lrange $order [expr {$j + 1}] end]]
+          set improved 1
+        }
+      }
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  return $order
 }
 
 proc driven_net {name} {
@@ -109,18 +136,27 @@ proc release_output {name} {
 set chain_file [open $results_dir/scan_chains.txt w]
 puts $chain_file "# chain position instance (SDFH has only QN, so every stage inverts)"
 set lengths {}
+set wire 0.0
+set longest_hop 0.0
 set start 0
 for {set chain 0} {$chain < $chains} {incr chain} {
   set stop  [expr {($chain + 1) * $total / $chains}]
   set share [lrange $flops $start [expr {$stop - 1}]]
   set start $stop
   set middle [expr {[llength $share] / 2}]
-  set order [concat [serpentine [lrange $share 0 [expr {$middle - 1}]] 1] \
-                    [serpentine [lrange $share $middle end] 0]]
+  set order [untangle [concat [serpentine [lrange $share 0 [expr {$middle - 1}]] 1] \
+                              [serpentine [lrange $share $middle end] 0]] 60]
+
+  for {set i 1} {$i < [llength $order]} {incr i} {
+    set length [hop $order [expr {$i - 1}] $i]
+    set wire [expr {$wire + $length}]
+    set longest_hop [expr {max($longest_hop, $length)}]
+  }
 
   set previous [driven_net scan_in\[$chain\]]
   set position 0
-  foreach inst $order {
+  foreach flop $order {
+    set inst [lindex $flop 0]
     [$inst findITerm SI] connect $previous
     set previous [output_net $inst]
     puts $chain_file "$chain $position [$inst getName]"
@@ -131,12 +167,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   lappend lengths $position
 }
 close $chain_file
-puts "Scan chains stitched, lengths $lengths"
+puts [format "Scan chains stitched, lengths %s, %.0f um between flops, longest hop %.1f um" $lengths $wire $longest_hop]
 write_record $reports_dir/scan_chains.json [dict create \
-  chains  $chains \
-  flops   $total \
-  longest [tcl::mathfunc::max {*}$lengths] \
-  shortest [tcl::mathfunc::min {*}$lengths]]
+  chains         $chains \
+  flops          $total \
+  longest        [tcl::mathfunc::max {*}$lengths] \
+  shortest       [tcl::mathfunc::min {*}$lengths] \
+  hop_length_um  $wire \
+  longest_hop_um $longest_hop]
 
 estimate_parasitics -placement
 report_worst_slack -max
