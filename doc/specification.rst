@@ -409,8 +409,8 @@ words and, for each window w below min(windows carried, ``NUM_WINDOWS``),
 derives the knee terms, the Bezier coefficients and the 257 curve levels,
 and writes the 256 table entries. For each elliptical window it then derives
 the quadratic form, the forward-difference start values and steps and the
-ramp. At the end it replaces the whole pending parameter set at once
-(section 8.3).
+ramp. At the end it waits until the pixel pipe is empty and then replaces
+the whole pending parameter set at once (section 8.3).
 
 7.2 Cycle count
 ---------------
@@ -489,7 +489,9 @@ saturation weight and the enables. Decoded settings act only through this
 set. Each pipeline stage takes its own copy of the parameters it uses as the
 start-of-frame beat passes it, so beats of the previous frame still in the
 pipeline keep their own parameters, and the pixel path never reads the
-metadata SRAM.
+metadata SRAM. The builder also replaces the pending set only while the
+pipeline is empty, so a start-of-frame beat held behind a stalled output
+can never copy a set that belongs to a later packet.
 
 The curve tables are single-buffered, because each 256x34 SRAM holds exactly
 one curve. The builder writes a table only while no beat is at or ahead of
