@@ -8,7 +8,7 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-.PHONY: all synth floorplan place report check-floorplan check-floorplan-fault vt-mix clean-flow FORCE
+.PHONY: all synth floorplan place report check-floorplan check-floorplan-fault vt-mix vt-mix-fault clean-flow FORCE
 all: place
 
 # ==== Paths ====
@@ -149,6 +149,15 @@ $(REPORTS)/report.done: $(BUILD)/stamps/report.hash
 
 vt-mix: $(RESULTS)/3_4_detail_place.odb
 	VT_DB=$< $(OPENROAD) flow/scripts/vt_mix.tcl
+
+# The placed block with every cell moved to SLVT in memory, which the check
+# must refuse.
+vt-mix-fault: $(RESULTS)/3_4_detail_place.odb
+	if VT_DB=$< VT_PLANT=1 $(OPENROAD) flow/scripts/vt_mix.tcl; then \
+	  echo "vt_mix passed an all-SLVT block"; exit 1; \
+	else \
+	  echo "vt_mix refused the all-SLVT block"; \
+	fi
 
 check-floorplan: $(RESULTS)/3_4_detail_place.odb
 	$(CHECK) --build $(BUILD)

@@ -17,18 +17,19 @@ Taupo-DTM is one flat ASAP7 block. Its outline is a rectangle with the long
 side west to east, along the pixel flow, sized for 56% utilization at the
 start of global placement. Utilization counts every instance over the core
 area: the standard cells with every flip-flop already a scan flip-flop, the
-well taps and end caps, and the seven SRAMs. The area that sets the outline
-at the current RTL is given below.
+well taps and end caps, and the SRAMs, which are ``2 x NUM_WINDOWS`` curve
+tables and the metadata SRAM. The area that sets the outline at the current
+RTL (``NUM_WINDOWS = 2``) is given below.
 
 =============================================  ==============
 Item                                           Area (um2)
 =============================================  ==============
-Synthesized standard cells (@CELLS@ cells)     @CELL_AREA@
-Scan growth, @FLOPS@ DFFHQN to SDFH            @SCAN_GROWTH@
-Taps and end caps                              @TAP_AREA@
-Six fakeram7_256x34 and one fakeram7_128x64    @MACRO_AREA@
-Total                                          @TOTAL_AREA@
-Core at 56%                                    @CORE_AREA@
+Synthesized standard cells (82,981 cells)      10,602.4
+Scan growth, 8,426 DFFHQN to SDFH              614.3
+Taps and end caps (3,506 cells)                102.2
+Four fakeram7_256x34, one fakeram7_128x64      1,861.4
+Total                                          13,180.3
+Core at 56%                                    23,536.3
 =============================================  ==============
 
 The scan growth is 0.0729 um2 a flop, the difference between SDFHx1
@@ -51,10 +52,10 @@ pins. The outline at the current RTL is given below.
 =====================  ==========================
 Quantity               Value
 =====================  ==========================
-Core                   @CORE_W@ x @CORE_H@ um
-Aspect ratio           @ASPECT@
-Die                    @DIE_W@ x @DIE_H@ um
-Utilization at start   @UTIL@%
+Core                   194.616 x 120.960 um
+Aspect ratio           1.609
+Die                    198.936 x 125.280 um
+Utilization at start   55.99%
 =====================  ==========================
 
 2. SRAM placement
@@ -72,22 +73,22 @@ spread evenly between them. The metadata SRAM stands flush with the north
 edge, its west edge at 9% of the width, in the western third beside the
 packet decoder and the curve builder. The SRAMs are listed below.
 
-======================================================  ================  =============  ======  =====
-Instance                                                Macro             Size (um)      Orient  Edge
-======================================================  ================  =============  ======  =====
-``u_pixel_pipe/u_lane_0/table_port[w].u_table/u_ram``    fakeram7_256x34   8.93 x 42.00   MY      north
-``u_pixel_pipe/u_lane_1/table_port[w].u_table/u_ram``    fakeram7_256x34   8.93 x 42.00   MY      south
-``u_meta_ram/u_ram``                                    fakeram7_128x64   16.72 x 21.60  MY      north
-======================================================  ================  =============  ======  =====
+=========================================  ===============  =============  ======  =====
+Instance                                   Macro            Size (um)      Orient  Edge
+=========================================  ===============  =============  ======  =====
+``u_pixel_pipe/u_lane_0/u_table_w/u_ram``  fakeram7_256x34  8.93 x 42.00   MY      north
+``u_pixel_pipe/u_lane_1/u_table_w/u_ram``  fakeram7_256x34  8.93 x 42.00   MY      south
+``u_meta_ram/u_ram``                       fakeram7_128x64  16.72 x 21.60  MY      north
+=========================================  ===============  =============  ======  =====
 
 Every SRAM has its signal pins on its west side in the kit's view, and every
 one is mirrored about the y axis (MY) so that the pins face east, towards
 the read registers and the interpolation logic. No SRAM is turned by 90
 degrees. The flow finds the SRAMs by their master and reads the lane and
-window from the instance name, either ``u_table_w`` or the generate block
-``table_port[w]``, so it follows the netlist's hierarchy separator and
-``NUM_WINDOWS``. There are ``NUM_WINDOWS`` tables in each row. The x origins lie on the 0.054 um site grid
-and the y origins on the M4 track grid.
+window from the instance name (``u_table_w``, or the index of a generate
+block around the table), so it follows the netlist's hierarchy separator and
+``NUM_WINDOWS``. There are ``NUM_WINDOWS`` tables in each row. The x origins
+lie on the 0.054 um site grid and the y origins on the M4 track grid.
 
 2.2 Pin channels
 ----------------
@@ -111,7 +112,7 @@ Channel minimum, routing and halo                      6.8
 =====================================================  ==========
 
 The routing need sets the minimum of 6.8 um. At the current outline each
-curve table has @CHANNEL@ um, and the metadata SRAM @META_CHANNEL@ um. A soft
+curve table has 48.2 um, and the metadata SRAM 20.3 um. A soft
 blockage 3.24 um wide along each pin edge keeps the global placer's logic
 out of the pin escape, while the legalizer and the hold buffers inserted
 after the clock tree may still use it. Rows stop 1.08 um from an SRAM's sides
@@ -141,8 +142,7 @@ south    M5     ``scan_in[i]`` at (i + 0.3)/8 and ``scan_out[i]`` at (i + 0.7)/8
 Pixel 0 (bits 47:0) enters and leaves in the north half beside lane 0, and
 pixel 1 in the south half beside lane 1. The pins of a bus are spread evenly
 over the core height, in bit order. Every switching port gets a BUFx2 beside
-its pin after global placement, and the flop that captures or drives the
-port sits next to that buffer.
+its pin after global placement.
 
 4. Power grid
 =============
@@ -191,11 +191,11 @@ in the fakeram7_128x64.
 gates (ICGx1 behind ``dtm_clock_gate``, test enable on ``scan_en``) stop the
 lanes, the builder, the decoder and the input register. Each lane's curve
 SRAMs have a gate of their own, enabled by the lane advance, a builder write
-or reset, so the SRAM clock pins sit behind that gate. The tree is built
-after placement. Before that, the SRAM clock pins are taken off their nets,
-and after it they are hung on the register tree at the point whose latency
-matches the read registers, so that the SRAMs are not put on a separate
-macro tree that would clock them early. Clock nets are routed on M4 to M7.
+or reset, so the SRAM clock pins sit behind that gate. The clock tree stage
+takes the SRAM clock pins off their nets before it builds the tree, and then
+hangs them on the register tree at the point whose latency matches the read
+registers, so that the tree builder does not put the SRAMs on a macro tree
+of their own that clocks them early. Clock nets are routed on M4 to M7.
 
 6. Layers
 =========
@@ -217,7 +217,10 @@ After global placement the flops are split by x into eight chains of
 near-equal length, one an eighth of the flops. A chain climbs the west half
 of its share and comes back down the east half, walking the rows in bands of
 2.16 um in alternate directions, so that it starts near ``scan_in[i]`` and
-ends near ``scan_out[i]``. The tie cell that held ``scan_out[i]`` low in the
+ends near ``scan_out[i]``. A 2-opt pass over a window of 60 flops then
+removes most of the long hops that sparse bands leave. At the current RTL
+the chains hold 1,053 or 1,054 flops, with 10.6 mm of wire between flops
+and no hop longer than 23 um. The tie cell that held ``scan_out[i]`` low in the
 RTL is removed, and the last flop's QN drives the port. SDFH has only QN, so
 every stage inverts the shifted data. There is one clock, so no chain needs a
 lockup latch. The order of every chain is written to
@@ -259,5 +262,9 @@ report                ``report.tcl``                  ``reports/`` and ``placed.
 
 Placement and repair read ``constraints/flow.sdc``, which is the functional
 mode with ``scan_en`` free, so that the scan paths and the ``scan_en``
-fan-out are repaired too. The report times the placed block with
-``constraints/func.sdc``.
+fan-out are repaired too. It gives ``scan_en`` three cycles for setup, still
+less than its shift budget, and a fanout limit of 24, so that the resizer
+builds trees rather than chains of repeaters on the high-fanout nets. Once
+synthesis is done, the scan flops and clock gates may be resized. The report
+times the placed block with ``constraints/func.sdc`` and runs a trial global
+route for congestion.

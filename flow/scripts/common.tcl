@@ -99,7 +99,7 @@ proc scan_master_name {master_name} {
 
 # ==== Records ====
 
-# Writes a flat dict as a JSON object; values that are not numbers are quoted.
+# Writes a flat dict as a JSON object, quoting every value that is not a number.
 proc write_record {path record} {
   set lines {}
   dict for {key value} $record {

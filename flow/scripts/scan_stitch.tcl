@@ -60,9 +60,9 @@ proc untangle {order window} {
     for {set i 0} {$i < $last - 1} {incr i} {
       set stop [expr {min($last, $i + $window)}]
       for {set j [expr {$i + 2}]} {$j < $stop} {incr j} {
-        set gain [expr {[hop $order $i $j] + [hop $order [expr {$i + 1}] [expr {$j + 1}]]
+        set change [expr {[hop $order $i $j] + [hop $order [expr {$i + 1}] [expr {$j + 1}]]
                         - [hop $order $i [expr {$i + 1}]] - [hop $order $j [expr {$j + 1}]]}]
-        if {$gain < -1e-6} {
+        if {$change < -1e-6} {
           set order [concat [lrange $order 0 $i] [lreverse [lrange $order [expr {$i + 1}] $j]] \
                             [lrange $order [expr {$j + 1}] end]]
           set improved 1

@@ -57,7 +57,7 @@ global_connect
 
 # ==== Record ====
 
-# Utilization here is the one that global placement starts from: every
+# Utilization here is the one that global placement starts from, with every
 # instance, taps and SRAMs included, over the core.
 set instance_area 0.0
 set scan_count 0

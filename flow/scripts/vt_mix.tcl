@@ -55,9 +55,22 @@ proc vt_report {mix} {
 
 # ==== Standalone check ====
 
+# With VT_PLANT set, every cell that has an SLVT twin is moved to it in
+# memory first, which the check must refuse.
 if {[info exists ::env(VT_DB)]} {
   read_db $::env(VT_DB)
-  if {![vt_report [vt_mix [ord::get_db_block]]]} {
+  set block [ord::get_db_block]
+  if {[info exists ::env(VT_PLANT)]} {
+    foreach inst [$block getInsts] {
+      if {[regexp {^(.*)_ASAP7_75t_(R|L)$} [[$inst getMaster] getName] -> base]} {
+        set twin [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+        if {$twin ne "NULL"} {
+          $inst swapMaster $twin
+        }
+      }
+    }
+  }
+  if {![vt_report [vt_mix $block]]} {
     exit 1
   }
 }
