@@ -51,6 +51,23 @@ The floorplan check (``make check-floorplan``) passed all 59 of its items on
 this database: macro orientation MY, edges and band, pin channels of 20.3 um
 and more, pin sides and bit order, and nothing above M7. Hold is judged with
 ideal clocks only, so the 0.2 ps at FF says nothing yet about the hold
-buffers that the clock tree will need. No global route, clock tree, routing
-or sign-off timing was run, so the slack above is an estimate without
-extracted parasitics.
+buffers that the clock tree will need.
+
+The report stage's trial global route (not saved, 25% layer adjustment)
+ended with no overflow after its extra iterations. Its usage is given below.
+
+::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2              582936        246592           42.30%             0 /  0 /  0
+    M3              793266        202833           25.57%             0 /  0 /  0
+    M4              611271         73281           11.99%             0 /  0 /  0
+    M5              606489         10585            1.75%             0 /  0 /  0
+    M6              406979         39055            9.60%             0 /  0 /  0
+    M7              381090           536            0.14%             0 /  0 /  0
+    Total          3382031        572882           16.94%             0 /  0 /  0
+
+The same figures, to the tenth of a picosecond, came out of ``make ci`` in a
+fresh clone of commit 428d57b. No clock tree, detailed routing or sign-off
+timing was run, so the slack above is an estimate without extracted
+parasitics.

@@ -17,5 +17,5 @@ Run   Design                          Stage        WNS (ps)   TNS (ps)   Hold   
 ====  ==============================  ===========  =========  =========  ========  ========  ====  ==========  =================
 01    a651e6c, 3 and 2 windows        synthesis    --         --         --        --        --    82,583      12,500 (2 windows)
 02    after a651e6c, early lanes      placement    -41.1      -775.3     -0.7      --        --    88,510      11,353 cells
-03    afecf6b                         placement    +62.2      0.0        +0.2      --        --    87,352      11,145 cells
+03    afecf6b                         placement    +62.2      0.0        +0.2      0 (trial) --    87,352      11,145 cells
 ====  ==============================  ===========  =========  =========  ========  ========  ====  ==========  =================
