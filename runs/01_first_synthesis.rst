@@ -3,9 +3,9 @@
 .. First full-size synthesis and the choice of NUM_WINDOWS
 .. ----------------------------------------------------------------------------
 
-=====================================
+========================================
 Run 01: First Synthesis and Window Count
-=====================================
+========================================
 
 The whole RTL was synthesized with the flow's synthesis settings
 (``flow/config.mk``: RVT, LVT and SLVT, hierarchical, empty adder map,

@@ -9,13 +9,13 @@ Taupo-DTM Runs
 
 Each run that decided something is listed below, with a record of its own.
 Timing is at SS in ``func`` mode, hold at FF. Placement figures are the
-placer's estimate with ideal clocks. Overflow and DRC columns stay empty
-until global and detailed routing have run.
+placer's estimate with ideal clocks, and the overflow is that of a trial
+global route. The DRC column stays empty until detailed routing has run.
 
 ====  ==============================  ===========  =========  =========  ========  ========  ====  ==========  =================
 Run   Design                          Stage        WNS (ps)   TNS (ps)   Hold      Overflow  DRC   Cells       Area (um2)
 ====  ==============================  ===========  =========  =========  ========  ========  ====  ==========  =================
 01    a651e6c, 3 and 2 windows        synthesis    --         --         --        --        --    82,583      12,500 (2 windows)
 02    after a651e6c, early lanes      placement    -41.1      -775.3     -0.7      --        --    88,510      11,353 cells
-03    afecf6b                         placement    +62.2      0.0        +0.2      0 (trial) --    87,352      11,145 cells
+03    afecf6b                         placement    +62.2      0.0        +0.2      0         --    87,352      11,145 cells
 ====  ==============================  ===========  =========  =========  ========  ========  ====  ==========  =================
