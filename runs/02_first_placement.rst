@@ -33,7 +33,8 @@ buffer) and the shift that normalises each channel's distance (about
 340 ps), 860 ps in all. The fix
 moved the maxRGB normaliser to stage 10, so stage 12 starts from a
 registered maxRGB and only the subtraction and the shift remain in the
-stage. That change is in afecf6b and was measured in run 03.
+stage. That change is in afecf6b and was measured in run 03, together with two
+flow changes that run 03 describes.
 
 The figures of this run are given below.
 

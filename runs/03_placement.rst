@@ -9,9 +9,15 @@ Run 03: Placement
 
 This run placed the RTL of commit afecf6b (``NUM_WINDOWS = 2``) with
 ``make place BUILD=build/flow_final NUM_CORES=6``. It differs from run 02 in
-the pixel lanes only: the maxRGB normaliser of the distance stage moved to
-stage 10, the multipliers became radix-4 Booth arrays whose first stage ends
-in a carry-save register, and the pipe shrank to 15 stages. Timing is the
+the pixel lanes and in the flow. In the lanes, the maxRGB normaliser of the
+distance stage moved to stage 10, the multipliers became radix-4 Booth
+arrays whose first stage ends in a carry-save register, and the pipe shrank
+to 15 stages. In the flow, ``improve_placement`` was dropped from detailed
+placement (on run 02's database it alone cost 14 ps, -26 ps without it
+against -40 ps with it), and the OpenROAD stages may now resize scan
+flip-flops and clock gates, which stay barred from Yosys. The two kinds of
+change were not measured apart on this RTL, so the gain below is theirs
+together. Timing is the
 placement estimate at SS in ``func`` mode with ideal clocks, scan flops,
 clock gates, uncertainty, 5% OCV and the 10% SRAM derate. The summary of the
 report is given below.
