@@ -8,7 +8,7 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-.PHONY: all synth floorplan place report check-floorplan check-floorplan-fault vt-mix vt-mix-fault clean-flow FORCE
+.PHONY: all synth floorplan place report cts grt route eco final check-floorplan check-floorplan-fault vt-mix vt-mix-fault clean-flow FORCE
 all: place
 
 # ==== Paths ====
@@ -78,6 +78,12 @@ export VT_SWAP_SLACK  ?= 100
 
 PLACE_SETTINGS = $(PLACE_DENSITY) $(VT_SLVT_TARGET) $(VT_SWAP_SLACK) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ASAP7_USE_VT) $(FLOW_DONT_USE)
 
+# ==== Routing ====
+
+export VT_RECOVER_SLACK ?= 20
+
+ROUTE_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ASAP7_USE_VT) $(FLOW_DONT_USE)
+
 # ==== Content stamps ====
 
 # A stage runs again only when the hash of its inputs and settings changes,
@@ -100,6 +106,12 @@ $(eval $(call stamp,global_place,$(RESULTS)/2_3_scan.odb flow/scripts/global_pla
 $(eval $(call stamp,scan_stitch,$(RESULTS)/3_1_global_place.odb flow/scripts/scan_stitch.tcl $(TCL) $(SDC),$(SCAN_CHAINS)))
 $(eval $(call stamp,repair,$(RESULTS)/3_2_scan_stitch.odb flow/scripts/repair_design.tcl flow/scripts/vt_mix.tcl $(TCL) $(SDC),$(PLACE_SETTINGS)))
 $(eval $(call stamp,detail_place,$(RESULTS)/3_3_repair.odb flow/scripts/detail_place.tcl $(TCL) $(SDC),$(PLACE_SETTINGS)))
+$(eval $(call stamp,cts,$(RESULTS)/3_4_detail_place.odb flow/scripts/cts.tcl flow/scripts/clock_tree.tcl $(TCL) $(SDC),$(PLACE_SETTINGS)))
+$(eval $(call stamp,grt,$(RESULTS)/4_1_cts.odb flow/scripts/global_route.tcl flow/scripts/clock_tree.tcl $(TCL) $(SDC),$(ROUTE_SETTINGS)))
+$(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb flow/scripts/detail_route.tcl $(TCL),$(ROUTE_SETTINGS)))
+$(eval $(call stamp,eco,$(RESULTS)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/clock_tree.tcl $(TCL) $(SDC),$(ROUTE_SETTINGS)))
+$(eval $(call stamp,final,$(RESULTS)/5_3_eco.odb flow/scripts/final.tcl flow/scripts/vt_mix.tcl $(TCL) $(SDC),$(ROUTE_SETTINGS) $(VT_RECOVER_SLACK)))
+$(eval $(call stamp,gds,$(RESULTS)/6_final.def,$(ASAP7_USE_VT)))
 $(eval $(call stamp,report,$(RESULTS)/3_4_detail_place.odb flow/scripts/report.tcl flow/scripts/vt_mix.tcl $(TCL) constraints/func.sdc,$(ASAP7_USE_VT)))
 
 # ==== Stages ====
@@ -141,6 +153,54 @@ $(RESULTS)/3_4_detail_place.odb: $(BUILD)/stamps/detail_place.hash
 
 report: $(REPORTS)/report.done
 
+# ==== Clock tree ====
+
+cts: $(RESULTS)/4_1_cts.odb
+
+$(RESULTS)/4_1_cts.odb: $(BUILD)/stamps/cts.hash
+	$(OPENROAD) -log $(LOGS)/4_1_cts.log flow/scripts/cts.tcl
+
+# ==== Routing ====
+
+grt: $(RESULTS)/5_1_grt.odb
+route: $(RESULTS)/5_2_route.odb
+eco: $(RESULTS)/5_3_eco.odb
+final: $(RESULTS)/6_final.gds
+
+$(RESULTS)/5_1_grt.odb: $(BUILD)/stamps/grt.hash
+	$(OPENROAD) -log $(LOGS)/5_1_grt.log flow/scripts/global_route.tcl
+
+$(RESULTS)/5_2_route.odb: $(BUILD)/stamps/route.hash
+	$(OPENROAD) -log $(LOGS)/5_2_route.log flow/scripts/detail_route.tcl
+
+$(RESULTS)/5_3_eco.odb: $(BUILD)/stamps/eco.hash
+	$(OPENROAD) -log $(LOGS)/5_3_eco.log flow/scripts/eco.tcl
+
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.v: $(RESULTS)/6_final.def
+
+$(RESULTS)/6_final.def: $(BUILD)/stamps/final.hash
+	$(OPENROAD) -log $(LOGS)/6_final.log flow/scripts/final.tcl
+
+# ==== GDS ====
+
+# The cells of every flavour are merged into the DEF. The SRAMs have no
+# layout in the platform and stay empty cells, black boxes to the checks.
+KLAYOUT_TECH = $(BUILD)/objects/klayout.lyt
+CELL_GDS     = $(foreach vt,$(subst VT,,$(ASAP7_USE_VT)),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+               $(foreach vt,$(subst VT,,$(ASAP7_USE_VT)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+               $(ADDITIONAL_LEFS)
+
+$(RESULTS)/6_final.gds: $(BUILD)/stamps/gds.hash
+	mkdir -p $(BUILD)/objects
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(KLAYOUT_TECH) \
+	  --lef-files $(CELL_LEFS) --reference-dir $(RESULTS)
+	GDS_ALLOW_EMPTY='fakeram7_.*' klayout -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(RESULTS)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
+
 $(REPORTS)/report.done: $(BUILD)/stamps/report.hash
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/4_report.log flow/scripts/report.tcl
 	touch $@
@@ -178,9 +238,84 @@ check-floorplan-fault: $(RESULTS)/3_4_detail_place.odb
 clean-flow:
 	rm -rf $(BUILD)
 
+# ==== Final checks ====
+
+CHECKS = $(BUILD)/checks
+
+include tests/gate_sim.mk
+
+# The Vt mix, after leakage recovery.
+vt-mix-final: $(RESULTS)/6_final.gds
+	VT_DB=$(RESULTS)/6_final.odb $(OPENROAD) flow/scripts/vt_mix.tcl
+
+# Leakage at TT before and after the recovery, which must lower it.
+leakage: $(RESULTS)/6_final.gds
+	mkdir -p $(CHECKS)
+	LEAKAGE_DB=$(RESULTS)/5_3_eco.odb LEAKAGE_RECORD=$(CHECKS)/leakage_eco.json $(OPENROAD) flow/scripts/leakage.tcl
+	LEAKAGE_DB=$(RESULTS)/6_final.odb LEAKAGE_RECORD=$(CHECKS)/leakage_final.json $(OPENROAD) flow/scripts/leakage.tcl
+	python3 -c 'import json,sys; before, after = (json.load(open(f))["leakage_tt_mw"] for f in sys.argv[1:]); \
+	  print(f"Leakage at TT: {before:.4f} mW before recovery, {after:.4f} mW after ({100 * (1 - after / before):.1f}% less)"); \
+	  sys.exit(after >= before)' $(CHECKS)/leakage_eco.json $(CHECKS)/leakage_final.json
+
+# Skew and insertion delay at the registers and SRAM clock pins, with the
+# limits of the physical plan.
+CLOCK_SKEW_LIMIT ?= 60
+CLOCK_SRAM_LIMIT ?= 40
+export CLOCK_SKEW_LIMIT CLOCK_SRAM_LIMIT
+
+clock-report: $(RESULTS)/6_final.gds
+	mkdir -p $(CHECKS)
+	status=0; for corner in slow fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_RECORD=$(CHECKS)/clock_$$corner.json \
+	    $(OPENROAD) flow/scripts/clock_report.tcl || status=1; \
+	done; exit $$status
+
+# A weak driver on the metadata SRAM's clock, which the report must refuse.
+clock-report-fault: $(RESULTS)/6_final.gds
+	mkdir -p $(CHECKS)
+	if CLOCK_PLANT=1 CLOCK_CORNER=slow CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_RECORD=$(CHECKS)/clock_fault.json \
+	    $(OPENROAD) flow/scripts/clock_report.tcl; then \
+	  echo "clock_report passed a late SRAM clock"; exit 1; \
+	else \
+	  echo "clock_report refused the late SRAM clock"; \
+	fi
+
+# IR feed points from the final grid; the committed copy must match.
+power-sources: $(RESULTS)/6_final.gds
+	mkdir -p $(CHECKS)
+	openroad -python -no_splash -exit flow/scripts/power_sources.py \
+	  --odb $(RESULTS)/6_final.odb --out $(CHECKS)/power_sources.toml
+	diff signoff/power_sources.toml $(CHECKS)/power_sources.toml
+
+# ==== Sign-off ====
+
+# Every own check runs, whatever the others give, and each failure must
+# stand in signoff/pending under its own name. The sign-off command then runs
+# in full on the final layout.
+OWN_CHECKS = check-floorplan vt-mix-final leakage clock-report clock-report-fault power-sources \
+             scan-shift scan-shift-fault reset-x reset-x-fault
+SIGNOFF_CORES ?= 12
+
+.PHONY: signoff own-checks vt-mix-final leakage clock-report clock-report-fault power-sources
+signoff: own-checks
+	signoff run signoff/taupo_dtm.toml -j $(SIGNOFF_CORES)
+
+own-checks: $(RESULTS)/6_final.gds
+	mkdir -p $(CHECKS)
+	missing=0; for check in $(OWN_CHECKS); do \
+	  key=$$(echo $$check | tr - _); \
+	  if $(MAKE) --no-print-directory $$check > $(CHECKS)/$$check.log 2>&1; then \
+	    echo "PASS  $$check"; \
+	    if grep -q "^$$key " signoff/pending; then echo "      $$key is listed in signoff/pending and passes"; missing=1; fi; \
+	  else \
+	    echo "FAIL  $$check, see $(CHECKS)/$$check.log"; \
+	    grep -q "^$$key " signoff/pending || { echo "      $$key is not listed in signoff/pending"; missing=1; }; \
+	  fi; \
+	done; exit $$missing
+
 # ==== Continuous integration ====
 
-# The bench, mutants and flow through placement, then the early sign-off and
+# The bench, coverage, mutants and flow through placement, then the early sign-off and
 # the floorplan check on the placed block. The full sign-off runs outside CI.
 CI_BUILD   ?= build/ci
 CI_CORES   ?= 8
@@ -190,7 +325,7 @@ SIGNOFF     = signoff run signoff/taupo_dtm.toml -j $(CI_CORES)
 ci: ci-function ci-flow
 
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out $(CI_BUILD)/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff/function
 
 ci-flow:
 	$(MAKE) --no-print-directory place check-floorplan check-floorplan-fault BUILD=$(CI_BUILD)/flow NUM_CORES=$(CI_CORES)

@@ -3,7 +3,7 @@
 # Sign-off configuration of the Taupo-DTM hard macro
 # ----------------------------------------------------------------------------
 
-include = "signoff/taupo_dtm.limits.toml"
+include = ["signoff/taupo_dtm.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 patience = 4
 

@@ -12,7 +12,8 @@ proc vt_mix {block} {
   set mix [dict create R 0 L 0 SL 0 other 0]
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}} {
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER ENDCAP}
+        || [regexp {^(DECAP|FILLER|TAPCELL)} [$master getName]]} {
       continue
     }
     if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> flavour]} {

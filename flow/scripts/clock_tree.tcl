@@ -1,0 +1,239 @@
+# ----------------------------------------------------------------------------
+# clock_tree.tcl
+# SRAM clock pins on the register tree, and clock arrival figures
+# ----------------------------------------------------------------------------
+
+# ==== SRAM clock pins ====
+
+proc drives_registers {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Takes the SRAM clock pins that share a net with registers off it, and
+# returns {instance net} pairs. SRAMs behind a clock gate of their own stay,
+# since the tree builder balances that gate's branch against the registers.
+proc detach_sram_clocks {block} {
+  set sources {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set iterm [$inst findITerm clk]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      error "[$inst getName]/clk is not connected"
+    }
+    if {![drives_registers $net]} {
+      puts "Left [$inst getName]/clk on [$net getName]"
+      continue
+    }
+    lappend sources [$inst getName] [$net getName]
+    $iterm disconnect
+    puts "Detached [$inst getName]/clk from [$net getName]"
+  }
+  return $sources
+}
+
+proc is_clock_buffer {inst} {
+  set master [[$inst getMaster] getName]
+  return [regexp {^BUF} $master]
+}
+
+proc iterm_point {iterm} {
+  lassign [$iterm getAvgXY] ok x y
+  if {!$ok} {
+    set box [[$iterm getInst] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  return [list $x $y]
+}
+
+# The nets below a source net that drive register clock pins directly, and
+# the buffers that drive them, found through the tree's buffers.
+proc tree_leaves {source_net} {
+  set leaves {}
+  set queue [list $source_net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[is_clock_buffer $inst]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+        incr registers
+      }
+    }
+    if {$registers > 0} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+# Connects each SRAM clock pin to the nearest leaf net of the tree that grew
+# from its former net. The leaf's driver then times the SRAM with the
+# registers it clocks.
+proc attach_sram_clocks {block sources} {
+  foreach {inst_name net_name} $sources {
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm clk]
+    set net [$block findNet $net_name]
+    if {$net eq "NULL"} {
+      error "clock net $net_name of $inst_name is gone after the tree"
+    }
+    lassign [iterm_point $iterm] px py
+    set best ""
+    set best_distance 1e18
+    foreach leaf [tree_leaves $net] {
+      set driver [$leaf getFirstOutput]
+      if {$driver eq "NULL"} {
+        continue
+      }
+      lassign [iterm_point $driver] dx dy
+      set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+      if {$distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      error "no leaf of the tree from $net_name for $inst_name"
+    }
+    $iterm connect $best
+    puts [format "Attached %s/clk to %s, %.1f um from its driver" $inst_name [$best getName] \
+      [dbu_to_um $best_distance]]
+  }
+}
+
+# ==== Arrival figures ====
+
+# Latest and earliest arrival of the clock's rising edge at every register
+# clock pin and at every SRAM clock pin, in ps, over the corners loaded.
+proc clock_arrivals {} {
+  sta::worst_slack_cmd max
+  set registers {}
+  set srams {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set inst [get_cells -of_objects $pin]
+    set master [get_property [get_lib_cells -of_objects $inst] name]
+    if {[regexp {^(SDF|DFF|ASYNC)} $master]} {
+      lappend registers [list [get_full_name $pin] \
+        [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    }
+  }
+  foreach pin [get_pins -hierarchical */clk] {
+    set master [get_property [get_lib_cells -of_objects [get_cells -of_objects $pin]] name]
+    if {[string match fakeram* $master]} {
+      lappend srams [list [get_full_name $pin] \
+        [get_property $pin arrival_max_rise] [get_property $pin arrival_min_rise]]
+    }
+  }
+  return [list $registers $srams]
+}
+
+proc arrival_stats {entries} {
+  set late  [lmap entry $entries {lindex $entry 1}]
+  set early [lmap entry $entries {lindex $entry 2}]
+  set mean  [expr {([tcl::mathop::+ {*}$late] + [tcl::mathop::+ {*}$early]) / (2.0 * [llength $entries])}]
+  return [dict create count [llength $entries] \
+    latest [tcl::mathfunc::max {*}$late] earliest [tcl::mathfunc::min {*}$early] mean $mean \
+    late_first [tcl::mathfunc::min {*}$late] late_mean [expr {[tcl::mathop::+ {*}$late] / double([llength $entries])}]]
+}
+
+proc report_clock_latency_summary {title} {
+  lassign [clock_arrivals] registers srams
+  set r [arrival_stats $registers]
+  puts [format "Clock arrival %s: %d registers, %.1f to %.1f ps, mean %.1f ps" $title \
+    [dict get $r count] [dict get $r earliest] [dict get $r latest] [dict get $r mean]]
+  foreach entry $srams {
+    lassign $entry name late early
+    puts [format "  %-50s %.1f to %.1f ps" $name $early $late]
+  }
+}
+
+# ==== Ungated branch ====
+
+# The registers that no clock gate serves, and the delay buffers that the
+# latency balancer put on their branch, nearest the registers first.
+proc ungated_branch {block port} {
+  set registers {}
+  set chain {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set path {}
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+      set buffer [$driver getInst]
+      if {![is_clock_buffer $buffer]} {
+        break
+      }
+      lappend path $buffer
+      set net [[$buffer findITerm A] getNet]
+    }
+    if {$driver eq "NULL" && [$net getName] eq $port} {
+      lappend registers $inst
+      if {![llength $chain]} {
+        set chain [lsearch -all -inline -glob [lmap buffer $path {$buffer getName}] delaybuf_*]
+      }
+    }
+  }
+  return [list $registers $chain]
+}
+
+proc remove_clock_buffer {block name} {
+  set buffer [$block findInst $name]
+  set input  [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads  {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+# The latency balancer brings the ungated registers, which sit far apart on
+# one short tree, in late. Its delay buffers are taken off that branch one
+# at a time until the branch's latest register is within the target of the
+# mean of all registers at the slow corner.
+proc trim_ungated_branch {block port target_ps} {
+  lassign [ungated_branch $block $port] registers chain
+  set removed 0
+  foreach name $chain {
+    estimate_parasitics -placement
+    lassign [clock_arrivals] all -
+    set mean [dict get [arrival_stats $all] late_mean]
+    set latest [tcl::mathfunc::max {*}[lmap inst $registers {
+      get_property [get_pins [$inst getName]/CLK] arrival_max_rise}]]
+    puts [format "Ungated branch: latest %.1f ps against a mean of %.1f ps" $latest $mean]
+    if {$latest - $mean <= $target_ps} {
+      break
+    }
+    remove_clock_buffer $block $name
+    incr removed
+  }
+  puts "Took $removed delay buffers off the ungated branch of [llength $registers] registers"
+}
