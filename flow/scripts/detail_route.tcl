@@ -14,8 +14,6 @@ if {![grt::have_routes]} {
 # ==== Detailed route ====
 
 detailed_route \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
   -droute_end_iter      64 \
   -or_seed              42 \
   -output_drc           $reports_dir/5_2_route_drc.rpt \

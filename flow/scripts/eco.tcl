@@ -89,8 +89,6 @@ puts "ECO touches $touched nets"
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_eco.rpt
 if {$touched > 0} {
   detailed_route \
-    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-    -top_routing_layer    $::env(MAX_ROUTING_LAYER) \
     -droute_end_iter      64 \
     -or_seed              42 \
     -output_drc           $reports_dir/5_3_eco_drc.rpt \
