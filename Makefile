@@ -298,7 +298,7 @@ SIGNOFF_CORES ?= 12
 
 .PHONY: signoff own-checks vt-mix-final leakage clock-report clock-report-fault power-sources
 signoff: own-checks
-	signoff run signoff/taupo_dtm.toml -j $(SIGNOFF_CORES)
+	signoff run signoff/taupo_dtm.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 own-checks: $(RESULTS)/6_final.gds
 	mkdir -p $(CHECKS)

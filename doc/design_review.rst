@@ -64,7 +64,7 @@ reading of the plan and the requirements.
        the advance resets to 1, and the shortest reset pulse is specified.
        Lane gates close only when the pipeline is empty.
      - bench run ``test=reset``; gate-level simulation of the same run by the
-       sign-off command
+       sign-off command; ``make reset-x`` on the layout netlist
    * - R5
      - A stall clocks the curve SRAM with ``ce_in`` high, so it re-reads the
        younger address and the held beat takes the wrong word. With
@@ -98,7 +98,7 @@ reading of the plan and the requirements.
      - The macros are mirrored (MY) with pins east, each with its own channel
        of at least 6.8 um, in a band from about 28% to 62% of the width.
      - floorplan script and the floorplan check in CI; global route without
-       overflow at the channel mouths (not yet run)
+       overflow at the channel mouths (run 04)
    * - S1
      - A source change cuts an 8K frame at line 2,000 while the latched height
        is 4,320. The packet with the new 2,160-line size is dropped because

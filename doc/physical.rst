@@ -187,15 +187,48 @@ in the fakeram7_128x64.
 5. Clock
 ========
 
-``core_clk`` enters on the south edge and is the only clock. Integrated clock
-gates (ICGx1 behind ``dtm_clock_gate``, test enable on ``scan_en``) stop the
-lanes, the builder, the decoder and the input register. Each lane's curve
-SRAMs have a gate of their own, enabled by the lane advance, a builder write
-or reset, so the SRAM clock pins sit behind that gate. The clock tree stage
-takes the SRAM clock pins off their nets before it builds the tree, and then
-hangs them on the register tree at the point whose latency matches the read
-registers, so that the tree builder does not put the SRAMs on a macro tree
-of their own that clocks them early. Clock nets are routed on M4 to M7.
+5.1 Tree
+--------
+
+``core_clk`` enters on the south edge and is the only clock. Fourteen
+integrated clock gates (ICGx1 behind ``dtm_clock_gate``, test enable on
+``scan_en``) stop the lanes, the builder, the decoder and the stream
+registers. The four curve SRAMs share one of them, enabled by the lane
+advance, a builder write or reset. Twenty-six registers and the metadata
+SRAM run on the free clock.
+
+The tree is built by the tree builder with LVT buffers (BUFx4 to BUFx12f,
+BUFx16f at the root), leaves of at most 20 sinks within 25 um, and the wire
+model of M5, on which the trunk is routed. The platform models every wire at
+the resistance of the lower layers, about 2.7 times that of M5, which gives a
+tree with too many levels. The flip-flops stay RVT. Clock nets are routed on
+M4 to M7.
+
+The builder treats the clock gates as sinks of one tree from the port and
+builds a tree below each gate. Three corrections follow it:
+
+1. The metadata SRAM's clock pin shares a net with registers. It is taken off
+   before the tree is built, since the builder would put it on a macro tree
+   of its own and clock it early, and is then connected to the nearest leaf
+   of the register tree.
+2. The curve SRAMs alone sit behind their gate, so they stay on it, and the
+   builder balances that branch with the others like any gated branch.
+3. The latency balancer brings the 26 free-running registers in late,
+   because they lie far apart on a short tree. Its delay buffers on that
+   branch are removed one at a time until the branch's latest register is
+   within 20 ps of the mean of all registers at SS. This places the port
+   registers on the free clock (``s_axis_tready`` among them) near the mean
+   arrival, against which the port budgets count.
+
+5.2 Skew and insertion delay
+----------------------------
+
+``flow/scripts/clock_report.tcl`` measures the arrival at every register
+clock pin and at every SRAM clock pin, one corner per session. It fails when
+the skew between registers exceeds 60 ps or an SRAM's arrival lies more than
+40 ps from the mean of the registers. A planted fault (the weakest buffer on
+the metadata SRAM's clock) must be refused. The figures of the final layout
+are in the run records.
 
 6. Layers
 =========
@@ -258,6 +291,12 @@ scan stitch           ``scan_stitch.tcl``             ``results/3_2_scan_stitch.
 repair                ``repair_design.tcl``           ``results/3_3_repair.odb``
 detailed placement    ``detail_place.tcl``            ``results/3_4_detail_place.odb``
 report                ``report.tcl``                  ``reports/`` and ``placed.png``
+clock tree            ``cts.tcl``                     ``results/4_1_cts.odb``
+global route          ``global_route.tcl``            ``results/5_1_grt.odb``
+detailed route        ``detail_route.tcl``            ``results/5_2_route.odb``
+ECO                   ``eco.tcl``                     ``results/5_3_eco.odb``
+final                 ``final.tcl``                   ``results/6_final.odb``, ``.def``, ``.v``
+GDS                   KLayout, ORFS ``def2stream.py``  ``results/6_final.gds``
 ====================  ==============================  =========================================
 
 Placement and repair read ``constraints/flow.sdc``, which is the functional
@@ -268,3 +307,52 @@ builds trees rather than chains of repeaters on the high-fanout nets. Once
 synthesis is done, the scan flops and clock gates may be resized. The report
 times the placed block with ``constraints/func.sdc`` and runs a trial global
 route for congestion.
+
+From the clock tree on, the stages read ``constraints/flow.sdc`` again with
+``::clock_tree_built`` set, so that the port delays count from the mean
+arrival of the built tree. The clock tree stage repairs setup with a margin
+of 10 ps and hold with a margin of 12 ps at both corners. Global route runs
+with the platform's 25% adjustment on every layer, then repairs slew, setup
+(5 ps margin) and hold (10 ps margin) against routed estimates with the
+global route kept up to date. Detailed route runs for at most 64 iterations.
+
+10. ECO and final views
+=======================
+
+The ECO stage reads the routed database, extracts parasitics with the
+platform's rules, and repairs the setup and hold misses that remain (hold
+with a margin of 6 ps). Cells that existed before are locked while the new
+ones are legalized, every net whose pins or cells changed loses its wires,
+and the global and detailed routers route those nets again.
+
+The final stage recovers leakage on the routed block. Every SLVT and LVT
+cell off the clock tree is tried in RVT, the cell with the most slack first,
+and stays there when its own pins keep 20 ps of setup slack at SS. The
+flavours share one footprint, so the routing stands. The stage then fills
+the rows with decaps and fillers and writes the database, DEF and netlist.
+The GDS merges the cell layouts of the three flavours into the DEF. The SRAMs
+have no layout in the platform and stay empty cells.
+
+11. Sign-off
+============
+
+``make signoff`` rebuilds the block from the RTL to GDS, runs the project's
+own checks and then ``signoff run signoff/taupo_dtm.toml`` in both modes and
+at every corner. The own checks are listed below. Each of them that fails
+must stand in ``signoff/pending`` under its own name, and a listed check that
+passes is an error.
+
+====================  ==========================================================
+Check                 Holds
+====================  ==========================================================
+check-floorplan       outline, SRAM positions, pins, layers, starting utilization
+vt-mix-final          SLVT at most 28%, RVT at least 30% of the final cells
+leakage               TT leakage lower after recovery than before
+clock-report          skew at most 60 ps, SRAM clock within 40 ps of the mean
+clock-report-fault    refuses a late SRAM clock
+power-sources         committed IR feed points match the final grid
+scan-shift            every chain shifts with its length and inversion
+scan-shift-fault      refuses a bypassed, an open and a reordered chain
+reset-x               no handshake output unknown after reset
+reset-x-fault         refuses the run without reset
+====================  ==========================================================

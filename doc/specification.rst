@@ -630,3 +630,23 @@ Static IR drop             2% of the supply on each rail
 Threshold voltage mix      SLVT at most 28% of cells, RVT at least 30%
 Outline                    rectangle near 1.6:1, long side west to east, 56% starting utilization
 =========================  ===============================================================
+
+14. RTL freeze
+==============
+
+The RTL is frozen at commit afecf6b with ``NUM_WINDOWS = 2``. From the
+freeze on, the outline below is a fixed target, and an RTL change needs a
+reason from a report, a review finding or a failing test. The figures of the
+frozen RTL are given below.
+
+==============================  ============================================
+Figure                          Value
+==============================  ============================================
+Synthesized cells               82,981 standard cells and 5 SRAMs
+Synthesized cell area           10,602.4 um2, and 1,861.4 um2 of SRAMs
+Scan growth allowed             614.3 um2
+Die                             198.936 x 125.280 um
+Core                            194.616 x 120.960 um, aspect ratio 1.61
+Starting utilization            56.0% of the core (cells, scan growth,
+                                taps and SRAMs)
+==============================  ============================================

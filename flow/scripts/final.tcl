@@ -5,6 +5,7 @@
 
 source flow/scripts/common.tcl
 source flow/scripts/vt_mix.tcl
+source flow/scripts/clock_tree.tcl
 
 set ::clock_tree_built 1
 open_stage $results_dir/5_3_eco.odb constraints/flow.sdc
@@ -18,9 +19,10 @@ vt_report [vt_mix $block]
 
 # ==== Leakage recovery ====
 
-# Every SLVT and LVT cell off the clock tree is tried in RVT, most slack
-# first, and kept there when its own pins keep the setup margin at SS. The
-# flavours share one footprint, so the routing stands.
+# SLVT and LVT cells off the clock tree are tried in RVT in batches, the cells
+# with the most setup slack at SS first. After each batch, every cell of it
+# whose own pins have fallen below the margin goes back to its flavour, until
+# none has. The flavours share one footprint, so the routing stands.
 proc worst_pin_slack {inst} {
   set worst 1e9
   foreach term [$inst getITerms] {
@@ -35,43 +37,73 @@ proc worst_pin_slack {inst} {
   return $worst
 }
 
-set margin $::env(VT_RECOVER_SLACK)
-set candidates {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base flavour]} {
-    continue
+proc recovery_candidates {block threshold} {
+  global clock_cells
+  sta::worst_slack_cmd max
+  set found {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base]} {
+      continue
+    }
+    if {[dict exists $clock_cells [$inst getName]]} {
+      continue
+    }
+    if {[worst_pin_slack $inst] >= $threshold} {
+      lappend found [list $inst $base $master]
+    }
   }
-  if {[regexp {^(clkbuf|clkload|clone)} [$inst getName]] || [string match ICG* $master]} {
-    continue
-  }
-  lappend candidates [list [worst_pin_slack $inst] $inst $base $master]
+  return $found
 }
 
+set clock_cells [clock_network_cells $block]
+puts "[dict size $clock_cells] cells on the clock network keep their flavour"
+set margin $::env(VT_RECOVER_SLACK)
 set recovered 0
-foreach candidate [lsort -real -decreasing -index 0 $candidates] {
-  lassign $candidate initial inst base master
-  if {$initial < $margin} {
-    break
+foreach threshold [list 200 150 100 70 50 35 $margin] {
+  set batch [recovery_candidates $block $threshold]
+  foreach entry $batch {
+    lassign $entry inst base master
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */${base}_ASAP7_75t_R] 0]
   }
-  set cell [get_cells [$inst getName]]
-  replace_cell $cell [lindex [get_lib_cells */${base}_ASAP7_75t_R] 0]
-  if {[worst_pin_slack $inst] < $margin} {
-    replace_cell $cell [lindex [get_lib_cells */$master] 0]
-  } else {
-    incr recovered
+  set kept [llength $batch]
+  while {1} {
+    sta::worst_slack_cmd max
+    set failing {}
+    foreach entry $batch {
+      if {[worst_pin_slack [lindex $entry 0]] < $margin} {
+        lappend failing $entry
+      }
+    }
+    if {![llength $failing]} {
+      break
+    }
+    foreach entry $failing {
+      lassign $entry inst base master
+      replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$master] 0]
+      set batch [lsearch -all -inline -not -exact $batch $entry]
+    }
+    set kept [llength $batch]
   }
+  incr recovered $kept
+  puts [format "Threshold %3d ps: %d cells to RVT, worst setup slack %.1f ps" \
+    $threshold $kept [sta::worst_slack -max]]
 }
 puts "Moved $recovered cells to RVT"
 vt_report [vt_mix $block]
 report_worst_slack -max
 report_worst_slack -min
+report_checks -path_delay min -corner fast -format full_clock_expanded -digits 1
 
 # ==== Fill ====
 
-filler_placement [concat \
-  [lmap size {10 6 4 2 1} {format DECAPx%d_ASAP7_75t_$primary_vt $size}] \
-  FILLER_ASAP7_75t_$primary_vt FILLERxp5_ASAP7_75t_$primary_vt]
+# Each flavour's rows of implant need fill of the same flavour.
+set fill_cells {}
+foreach vt $vt_tags {
+  lappend fill_cells {*}[lmap size {10 6 4 2 1} {format DECAPx%d_ASAP7_75t_$vt $size}] \
+    FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}
+filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
