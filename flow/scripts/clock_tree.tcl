@@ -237,39 +237,3 @@ proc trim_ungated_branch {block port target_ps} {
   }
   puts "Took $removed delay buffers off the ungated branch of [llength $registers] registers"
 }
-
-# ==== Clock network ====
-
-# Every cell between the clock port and a register or SRAM clock pin.
-proc clock_network_cells {block} {
-  set found [dict create]
-  set queue {}
-  foreach inst [$block getInsts] {
-    foreach name {CLK clk} {
-      set iterm [$inst findITerm $name]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend queue [$iterm getNet]
-      }
-    }
-  }
-  while {[llength $queue]} {
-    set net [lindex $queue end]
-    set queue [lreplace $queue end end]
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    set inst [$driver getInst]
-    if {[dict exists $found [$inst getName]] || [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    dict set found [$inst getName] 1
-    foreach name {A CLK} {
-      set iterm [$inst findITerm $name]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        lappend queue [$iterm getNet]
-      }
-    }
-  }
-  return $found
-}

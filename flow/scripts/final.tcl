@@ -5,7 +5,6 @@
 
 source flow/scripts/common.tcl
 source flow/scripts/vt_mix.tcl
-source flow/scripts/clock_tree.tcl
 
 set ::clock_tree_built 1
 open_stage $results_dir/5_3_eco.odb constraints/flow.sdc
@@ -16,6 +15,42 @@ extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 report_worst_slack -max
 report_worst_slack -min
 vt_report [vt_mix $block]
+
+# ==== Clock network ====
+
+# Every cell between the clock port and a register or SRAM clock pin.
+proc clock_network_cells {block} {
+  set found [dict create]
+  set queue {}
+  foreach inst [$block getInsts] {
+    foreach name {CLK clk} {
+      set iterm [$inst findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  while {[llength $queue]} {
+    set net [lindex $queue end]
+    set queue [lreplace $queue end end]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    if {[dict exists $found [$inst getName]] || [regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    dict set found [$inst getName] 1
+    foreach name {A CLK} {
+      set iterm [$inst findITerm $name]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+        lappend queue [$iterm getNet]
+      }
+    }
+  }
+  return $found
+}
 
 # ==== Leakage recovery ====
 
