@@ -280,6 +280,9 @@ clock-report-fault: $(RESULTS)/6_final.gds
 	  echo "clock_report refused the late SRAM clock"; \
 	fi
 
+picture: $(RESULTS)/6_final.gds
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/picture.tcl
+
 # IR feed points from the final grid; the committed copy must match.
 power-sources: $(RESULTS)/6_final.gds
 	mkdir -p $(CHECKS)
@@ -296,7 +299,7 @@ OWN_CHECKS = check-floorplan vt-mix-final leakage clock-report clock-report-faul
              scan-shift scan-shift-fault reset-x reset-x-fault
 SIGNOFF_CORES ?= 12
 
-.PHONY: signoff own-checks vt-mix-final leakage clock-report clock-report-fault power-sources
+.PHONY: signoff own-checks picture vt-mix-final leakage clock-report clock-report-fault power-sources
 signoff: own-checks
 	signoff run signoff/taupo_dtm.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 

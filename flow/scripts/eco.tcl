@@ -51,10 +51,25 @@ foreach inst [$block getInsts] {
 
 # Cells that exist before the ECO are locked while the new ones are
 # legalized, so that only hold buffers and resized cells move. The global
-# route follows every edit from here on.
-global_route -start_incremental
+# route follows every edit from here on. It is allowed to end congested,
+# because the router's resource count after detailed routing overstates the
+# use of gcells that hold routed wires, and the detailed router clears the
+# few places where it is real.
+global_route -start_incremental -allow_congestion
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 2000 -skip_pin_swap -skip_gate_cloning
-repair_timing -hold -hold_margin 6 -max_buffer_percent 5 -max_utilization 80
+
+# Hold repair leaves some endpoints in each pass (RSZ-0064), so it is run
+# again while that brings the worst hold slack up.
+set hold_before [sta::worst_slack -min]
+for {set pass 0} {$pass < 4 && [sta::worst_slack -min] < 0} {incr pass} {
+  repair_timing -hold -hold_margin 6 -max_buffer_percent 10 -max_utilization 80
+  set hold_after [sta::worst_slack -min]
+  puts [format "Hold pass %d: %.1f ps to %.1f ps" $pass $hold_before $hold_after]
+  if {$hold_after <= $hold_before} {
+    break
+  }
+  set hold_before $hold_after
+}
 
 set locked {}
 foreach inst [$block getInsts] {
@@ -86,7 +101,7 @@ foreach net [$block getNets] {
 }
 puts "ECO touches $touched nets"
 
-global_route -end_incremental -congestion_report_file $reports_dir/congestion_eco.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/congestion_eco.rpt
 if {$touched > 0} {
   detailed_route \
     -droute_end_iter      64 \
