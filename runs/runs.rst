@@ -10,7 +10,10 @@ Taupo-DTM Runs
 Each run that decided something is listed below, with a record of its own.
 Timing is at SS in ``func`` mode, hold at FF. Placement figures are the
 placer's estimate with ideal clocks, and the overflow is that of a trial
-global route. The DRC column stays empty until detailed routing has run.
+global route. From run 04 on the clocks are propagated through the built
+tree, and routed figures are extracted with the platform's rules and timed
+with the flow's constraints (``scan_en`` free). DRC counts the router's
+markers after detailed routing.
 
 ====  ==============================  ===========  =========  =========  ========  ========  ====  ==========  =================
 Run   Design                          Stage        WNS (ps)   TNS (ps)   Hold      Overflow  DRC   Cells       Area (um2)
@@ -18,4 +21,7 @@ Run   Design                          Stage        WNS (ps)   TNS (ps)   Hold   
 01    a651e6c, 3 and 2 windows        synthesis    --         --         --        --        --    82,583      12,500 (2 windows)
 02    after a651e6c, early lanes      placement    -41.1      -775.3     -0.7      --        --    88,510      11,353 cells
 03    afecf6b                         placement    +62.2      0.0        +0.2      0         --    87,352      11,145 cells
+04    afecf6b, clock tree             clock tree   +27.8      0.0        +9.1      --        --    --          --
+04    afecf6b, global route           global rt.   +3.0       0.0        +3.6      0         --    --          --
+05    afecf6b, detailed route         routed       +126.9     0.0        -29.3     0         0     --          --
 ====  ==============================  ===========  =========  =========  ========  ========  ====  ==========  =================

@@ -10,59 +10,46 @@ configuration packets. The block is one flat ASAP7 hard macro, `taupo_dtm`,
 clocked by `core_clk` at 1.125 GHz (889 ps), with five SRAMs
 (`NUM_WINDOWS = 2`).
 
-![Placed block](runs/placed.png)
+![Routed block](runs/routed.png)
 
-The placed block above is from run 03: lane 0 and its two curve SRAMs in
+The routed block above is from run 05: lane 0 and its two curve SRAMs in
 the north half, lane 1 in the south half, the metadata SRAM in the
 north-west, pixels entering on the west edge and leaving on the east.
 
 ## Status
 
-The design is **not signed off**. It has been taken through synthesis, scan
-insertion and placement. Clock tree synthesis, routing, the ECO stage, GDS,
-the full sign-off run and leakage recovery have not been run yet. The
-figures below are measured on the RTL of commit afecf6b, in the runs named
-in the table.
+STATUS_TEXT
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS, func, placed, ideal clock | 889 ps, WNS >= 0 | +62.2 ps WNS, 0.0 ps TNS | run 03, placement estimate |
-| Hold at FF, placed, ideal clock | >= 0 | +0.2 ps | run 03, placement estimate |
-| Throughput | 2 pixels per cycle | 2.0 | bench `test=workload` |
-| Latency | <= 24 cycles | 17 cycles | bench `test=workload` |
-| Table rebuild | <= 20,000 cycles | 9,232 (13,993 worst-case builder count) | bench `test=workload` |
-| Outline | about 1.6:1, 56% starting utilization | 194.6 x 121.0 um core, 56.0% | run 03, floorplan |
-| Size | about 50,000 cells | 87,352 cells placed (82,583 synthesized) | runs 01 and 03 |
-| Vt mix | SLVT <= 28%, RVT >= 30% | SLVT 22.0%, RVT 60.4% | run 03, `vt_mix.tcl` |
-| Static IR drop | <= 2% per rail | not run | |
-| Leakage at TT, before and after recovery | reported | not run | |
+STATUS_TABLE
 
-Closed: the specification and model, the RTL at `NUM_WINDOWS = 2`, the
-testbench (twelve runs, all passing), the mutation check (29 of 30 and 19 of
-20 caught, the two survivors argued equivalent in
-`doc/verification.rst`), the constraints for `func` and `shift`, and the
-floorplan, power grid, scan and placement stages.
+## RTL freeze
 
-Open: the cell count is well above the planned 50,000 (runs/01), setup at
-placement is slightly negative, and everything from the clock tree onwards is
-not yet built, so `make signoff` does not exist yet and no sign-off figure
-beyond the bench and mutants is claimed.
+The RTL is frozen at commit afecf6b. Synthesis gives 82,981 standard cells
+and five SRAMs, 10,602.4 um2 of cells and 1,861.4 um2 of SRAMs. At 56%
+starting utilization and an aspect ratio of about 1.6, the die is
+198.936 x 125.280 um and the core 194.616 x 120.960 um. These figures are
+a fixed target from the freeze on, and a later RTL change needs a reason from
+a report, a review finding or a failing test.
 
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off;
 only its `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with the ASAP7
-platform in `$FLOW_HOME`, OpenROAD, Yosys, Verilator, GNU Make and
-Python 3.
+platform in `$FLOW_HOME`, OpenROAD, Yosys, KLayout with its Python module
+(`$PYTHON_EXE`), Icarus Verilog, Verilator, GNU Make and Python 3.
 
 ## Use
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: `signoff run signoff/taupo_dtm.toml --only lock,design,bench,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the test command: `signoff run signoff/taupo_dtm.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `make signoff` | the whole flow to GDS, the project's own checks, then `signoff run signoff/taupo_dtm.toml` in full |
 | `make synth` | ORFS synthesis into `build/flow/results/1_synth.v` |
 | `make place` | floorplan, power grid, scan swap, global placement, scan stitching, repair, detailed placement and reports |
-| `make check-floorplan` | holds the placed block to the floorplan targets |
+| `make cts grt route eco final` | clock tree, global route, detailed route, ECO, leakage recovery and fill, each saving a database |
+| `make own-checks` | floorplan, Vt mix, leakage, clock skew, IR feed points, scan shift and reset simulations, each with its planted fault where it has one |
 | `python3 tests/gen_cases.py` | regenerates the bench's stimulus and expected beats from the model |
 
 `build/` is a scratch folder and is not committed. Each flow stage saves a
@@ -71,10 +58,12 @@ database and runs again only when the content of its inputs changes.
 ## Documents
 
 - `doc/specification.rst`: the specification, with the packet format, the
-  arithmetic, the pipeline, reset and budgets.
+  arithmetic, the pipeline, reset, budgets and the RTL freeze.
 - `doc/interface.rst`: the behaviour at the ports.
-- `doc/physical.rst`: floorplan, pin channels, power grid, clock and scan.
+- `doc/physical.rst`: floorplan, pin channels, power grid, clock, scan, flow
+  and sign-off.
 - `doc/design_review.rst`: review findings and the tests that cover them.
-- `doc/verification.rst`: bench runs, figures and mutants.
-- `runs/`: the table of runs and a record of each run that decided
-  something.
+- `doc/verification.rst`: bench runs, figures, mutants, coverage and the
+  gate-level simulations.
+- `runs/`: the table of runs, a record of each run that decided something,
+  the layout pictures and report excerpts.
