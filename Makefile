@@ -81,6 +81,7 @@ PLACE_SETTINGS = $(PLACE_DENSITY) $(VT_SLVT_TARGET) $(VT_SWAP_SLACK) $(MIN_ROUTI
 # ==== Routing ====
 
 export VT_RECOVER_SLACK ?= 20
+export ECO_REPAIR       ?= 0
 
 ROUTE_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ASAP7_USE_VT) $(FLOW_DONT_USE)
 
@@ -109,7 +110,7 @@ $(eval $(call stamp,detail_place,$(RESULTS)/3_3_repair.odb flow/scripts/detail_p
 $(eval $(call stamp,cts,$(RESULTS)/3_4_detail_place.odb flow/scripts/cts.tcl flow/scripts/clock_tree.tcl $(TCL) $(SDC),$(PLACE_SETTINGS)))
 $(eval $(call stamp,grt,$(RESULTS)/4_1_cts.odb flow/scripts/global_route.tcl flow/scripts/clock_tree.tcl $(TCL) $(SDC),$(ROUTE_SETTINGS)))
 $(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb flow/scripts/detail_route.tcl $(TCL),$(ROUTE_SETTINGS)))
-$(eval $(call stamp,eco,$(RESULTS)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/clock_tree.tcl $(TCL) $(SDC),$(ROUTE_SETTINGS)))
+$(eval $(call stamp,eco,$(RESULTS)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/clock_tree.tcl $(TCL) $(SDC),$(ROUTE_SETTINGS) $(ECO_REPAIR)))
 $(eval $(call stamp,final,$(RESULTS)/5_3_eco.odb flow/scripts/final.tcl flow/scripts/vt_mix.tcl $(TCL) $(SDC),$(ROUTE_SETTINGS) $(VT_RECOVER_SLACK)))
 $(eval $(call stamp,gds,$(RESULTS)/6_final.def,$(ASAP7_USE_VT)))
 $(eval $(call stamp,report,$(RESULTS)/3_4_detail_place.odb flow/scripts/report.tcl flow/scripts/vt_mix.tcl $(TCL) constraints/func.sdc,$(ASAP7_USE_VT)))
@@ -293,15 +294,20 @@ power-sources: $(RESULTS)/6_final.gds
 # ==== Sign-off ====
 
 # Every own check runs, whatever the others give, and each failure must
-# stand in signoff/pending under its own name. The sign-off command then runs
-# in full on the final layout.
+# stand in signoff/pending under its own name. The sign-off command runs in
+# full on the final layout beside them.
 OWN_CHECKS = check-floorplan vt-mix-final leakage clock-report clock-report-fault power-sources \
              scan-shift scan-shift-fault reset-x reset-x-fault
 SIGNOFF_CORES ?= 12
 
 .PHONY: signoff own-checks picture vt-mix-final leakage clock-report clock-report-fault power-sources
-signoff: own-checks
-	signoff run signoff/taupo_dtm.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
+signoff: $(RESULTS)/6_final.gds
+	mkdir -p $(CHECKS)
+	$(MAKE) --no-print-directory own-checks > $(CHECKS)/own_checks.txt 2>&1 & own=$$!; \
+	verdict=0; signoff run signoff/taupo_dtm.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || verdict=$$?; \
+	own_status=0; wait $$own || own_status=$$?; \
+	echo "Own checks:"; grep -E "^(PASS|FAIL|      )" $(CHECKS)/own_checks.txt; \
+	exit $$(( verdict || own_status ))
 
 own-checks: $(RESULTS)/6_final.gds
 	mkdir -p $(CHECKS)

@@ -55,8 +55,20 @@ capturing flop than the M5 wire model of the tree predicted.
 The first ECO inserted 878 hold buffers and left -11.5 ps on scan hops
 (RSZ-0064). Its incremental global route then stopped with GRT-0116
 although the block had routed with no overflow, which is the router's known
-over-count of the resources under detailed-routed wires. The stage now runs
-hold repair in passes while the worst slack improves and lets the
-incremental global route end congested, so that the detailed router settles
-it. The second pass brought hold to +6.0 ps with 968 buffers in all, and
-1,759 nets were routed again.
+over-count of the resources under detailed-routed wires. The second ECO ran
+hold repair in passes while the worst slack improved, which brought hold to
++6.0 ps with 968 buffers, and let the incremental global route end
+congested. Its detailed route then reported 791,008 violations within the
+first half of its first iteration. On this router version the detailed
+router routes every net that has a guide again, while the old wires stay in
+place, so the ECO amounts to a second full detailed route of about 90
+minutes. The run was stopped, and the ECO stage now passes the routed block
+through unchanged unless ``ECO_REPAIR=1`` is given. The hold misses below
+therefore remain in the signed-off layout and stand in ``signoff/pending``.
+A working ECO needs every signal wire removed after the repair, keeping the
+guides, and a full detailed route.
+
+An earlier attempt at the same ECO ran beside a second detailed route from
+a clean checkout on the same machine, and the two together exhausted its
+48 GB, so the kernel stopped the ECO. Only one detailed route can run at a
+time on this machine.

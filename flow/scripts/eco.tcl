@@ -19,6 +19,18 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# ==== Pass-through ====
+
+# With ECO_REPAIR at 0 the routed block passes unchanged, with its timing
+# reported. On this router version, detailed routing after an ECO routes every
+# net again while the old wires stay, and the hold buffers of run 05 would
+# need a full second detailed route.
+if {!$::env(ECO_REPAIR)} {
+  puts "ECO repair is off, the routed block passes unchanged"
+  write_db $results_dir/5_3_eco.odb
+  exit
+}
+
 # ==== Net signatures ====
 
 # A net is rerouted when its set of pins changes, or when a cell on it has
