@@ -319,19 +319,28 @@ global route kept up to date. Detailed route runs for at most 64 iterations.
 10. ECO and final views
 =======================
 
-The ECO stage reads the routed database, extracts parasitics with the
-platform's rules, and repairs the setup and hold misses that remain (hold
-with a margin of 6 ps). Cells that existed before are locked while the new
-ones are legalized, every net whose pins or cells changed loses its wires,
-and the global and detailed routers route those nets again.
+Routed timing is read from a SPEF that a child session extracts with the
+platform's rules and that is read for each corner. Extraction inside a
+session with both corners loaded leaves the wire loads off the slow corner,
+and it drops the router's patches from a database that is written later.
 
-The final stage recovers leakage on the routed block. Every SLVT and LVT
-cell off the clock tree is tried in RVT, the cell with the most slack first,
-and stays there when its own pins keep 20 ps of setup slack at SS. The
-flavours share one footprint, so the routing stands. The stage then fills
-the rows with decaps and fillers and writes the database, DEF and netlist.
-The GDS merges the cell layouts of the three flavours into the DEF. The SRAMs
-have no layout in the platform and stay empty cells.
+The ECO stage repairs the setup and hold misses of the routed block (hold
+with a margin of 6 ps) when ``ECO_REPAIR=1`` is given. Cells that existed
+before are locked while the new ones are legalized, every net whose pins or
+cells changed loses its wires, and the global and detailed routers route
+those nets again. On this router version the detailed router then routes
+every guided net again, so an ECO costs a full detailed route, and by
+default the stage passes the routed block through with its timing reported.
+
+The final stage recovers leakage on the routed block. SLVT and LVT cells off
+the clock network are tried in RVT in batches, the cells with the most
+setup slack at SS first, and each cell whose own pins fall below 20 ps of
+setup slack goes back to its flavour. The flavours share one footprint, so
+the routing stands. The drivers of scan enable pins that end within 10% of
+their slew limit then move to SLVT. The stage fills the rows with decaps and
+fillers of each flavour and writes the database, DEF and netlist. The GDS
+merges the cell layouts of the three flavours into the DEF. The SRAMs have
+no layout in the platform and stay empty cells.
 
 11. Sign-off
 ============

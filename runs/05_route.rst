@@ -33,40 +33,48 @@ M7       89
 total    350,626
 =======  ==============
 
-The block has 835,500 vias. Timed with the platform's extraction rules and
-``constraints/flow.sdc`` (``scan_en`` free), setup gained about 124 ps over
-the global-route estimate, and hold was lost at 1,164 endpoints.
+The block has 835,500 vias. Timed with the SPEF of the platform's
+extraction rules read at each corner and ``constraints/flow.sdc``
+(``scan_en`` free), the routed block keeps most of its global-route slack.
 
-===================  ===========  ===========
-Figure               SS           FF
-===================  ===========  ===========
-setup WNS            +126.9 ps    +335.0 ps
-setup TNS            0.0 ps       0.0 ps
-hold WNS             -33.7 ps     -29.3 ps
-===================  ===========  ===========
+===================  ===========
+Figure               Value
+===================  ===========
+setup WNS, SS        +26.5 ps
+setup TNS, SS        0.0 ps
+hold WNS             -0.9 ps
+===================  ===========
 
-The hold misses lie on the scan hops between neighbouring flops and on short
-paths in the stream control, where the routed clock arrives later at the
-capturing flop than the M5 wire model of the tree predicted.
+The first reading of this block extracted the parasitics inside a session
+with both corners loaded. That left the wire loads off the slow corner
+(1.6 fF on a net that the SPEF gives 10.2 fF), showed +126.9 ps of setup
+and -33.7 ps of hold, and misled the ECO and the first leakage recovery
+below. Extraction now runs in a child session that writes a SPEF, which is
+read for each corner. This also keeps the router's patches in the database,
+which an extraction in the same session drops before the final views are
+written.
 
 2. ECO
 ======
 
-The first ECO inserted 878 hold buffers and left -11.5 ps on scan hops
-(RSZ-0064). Its incremental global route then stopped with GRT-0116
-although the block had routed with no overflow, which is the router's known
-over-count of the resources under detailed-routed wires. The second ECO ran
-hold repair in passes while the worst slack improved, which brought hold to
-+6.0 ps with 968 buffers, and let the incremental global route end
-congested. Its detailed route then reported 791,008 violations within the
-first half of its first iteration. On this router version the detailed
-router routes every net that has a guide again, while the old wires stay in
-place, so the ECO amounts to a second full detailed route of about 90
-minutes. The run was stopped, and the ECO stage now passes the routed block
-through unchanged unless ``ECO_REPAIR=1`` is given. The hold misses below
-therefore remain in the signed-off layout and stand in ``signoff/pending``.
-A working ECO needs every signal wire removed after the repair, keeping the
-guides, and a full detailed route.
+Both ECO attempts were made on the first, wrong reading, with 1,164 hold
+endpoints at up to -33.7 ps. The first inserted 878 hold buffers and left
+-11.5 ps on scan hops (RSZ-0064), and its incremental global route stopped
+with GRT-0116 although the block had routed with no overflow, which is the
+router's known over-count of the resources under detailed-routed wires. The
+second ran hold repair in passes while the worst slack improved (+6.0 ps
+with 968 buffers) and let the incremental global route end congested. Its
+detailed route then reported 791,008 violations within the first half of
+its first iteration. On this router version the detailed router routes every
+net that has a guide again while the old wires stay in place, so such an ECO
+amounts to a second full detailed route of about 90 minutes. The run was
+stopped.
+
+With the corrected reading the routed block misses hold by 0.9 ps, so the
+ECO stage now passes the block through unless ``ECO_REPAIR=1`` is given, and
+the misses that sign-off finds stand in ``signoff/pending``. A working ECO
+needs every signal wire removed after the repair, keeping the guides, and a
+full detailed route.
 
 An earlier attempt at the same ECO ran beside a second detailed route from
 a clean checkout on the same machine, and the two together exhausted its

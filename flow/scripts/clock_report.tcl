@@ -5,6 +5,7 @@
 
 source flow/scripts/common.tcl
 source flow/scripts/clock_tree.tcl
+source flow/scripts/parasitics.tcl
 
 # One corner a session, so that the arrivals are that corner's alone.
 set corner $::env(CLOCK_CORNER)
@@ -26,7 +27,7 @@ if {[info exists ::env(CLOCK_ESTIMATE)]} {
   set_wire_rc -clock -layer M5
   estimate_parasitics -placement
 } else {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  read_extracted $::env(CLOCK_DB) $::env(CLOCK_RECORD).spef [list $corner]
 }
 
 set block [ord::get_db_block]

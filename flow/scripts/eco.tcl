@@ -5,6 +5,7 @@
 
 source flow/scripts/common.tcl
 source flow/scripts/clock_tree.tcl
+source flow/scripts/parasitics.tcl
 
 set ::clock_tree_built 1
 open_stage $results_dir/5_2_route.odb constraints/flow.sdc
@@ -14,7 +15,7 @@ set block [ord::get_db_block]
 
 # ==== Extraction ====
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_extracted $results_dir/5_2_route.odb $results_dir/5_2_route.spef {slow fast}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -127,9 +128,8 @@ if {$touched > 0} {
 
 # ==== Timing after the ECO ====
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_db $results_dir/5_3_eco.odb
+read_extracted $results_dir/5_3_eco.odb $results_dir/5_3_eco.spef {slow fast}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
-
-write_db $results_dir/5_3_eco.odb

@@ -5,13 +5,14 @@
 
 source flow/scripts/common.tcl
 source flow/scripts/vt_mix.tcl
+source flow/scripts/parasitics.tcl
 
 set ::clock_tree_built 1
 open_stage $results_dir/5_3_eco.odb constraints/flow.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_extracted $results_dir/5_3_eco.odb $results_dir/5_3_eco.spef {slow fast}
 report_worst_slack -max
 report_worst_slack -min
 vt_report [vt_mix $block]
@@ -125,6 +126,33 @@ foreach threshold [list 200 150 100 70 50 35 $margin] {
     $threshold $kept [sta::worst_slack -max]]
 }
 puts "Moved $recovered cells to RVT"
+
+# ==== Slew ====
+
+# The scan enable tree has setup slack to spare, so its buffers move to RVT,
+# and a few SE pins then end near the slew limit at SS. The driver of every
+# SE pin within 10% of its limit goes to SLVT, which keeps the footprint.
+sta::worst_slack_cmd max
+set faster {}
+foreach inst [$block getInsts] {
+  if {![string match SDF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin [get_pins [$inst getName]/SE]
+  if {[get_property $pin slew_max] > 288.0} {
+    set driver [[[$inst findITerm SE] getNet] getFirstOutput]
+    if {$driver ne "NULL"} {
+      dict set faster [[$driver getInst] getName] 1
+    }
+  }
+}
+foreach name [dict keys $faster] {
+  set master [get_property [get_cells $name] ref_name]
+  if {[regexp {^(.*)_ASAP7_75t_(R|L)$} $master -> base]} {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */${base}_ASAP7_75t_SL] 0]
+  }
+}
+puts "Moved [dict size $faster] scan enable drivers to SLVT"
 vt_report [vt_mix $block]
 report_worst_slack -max
 report_worst_slack -min
