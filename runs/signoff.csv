@@ -9,8 +9,8 @@ taupo_dtm,excepted_endpoints,0
 taupo_dtm,exceptions,2
 taupo_dtm,hold_slack_ns,-0.001045
 taupo_dtm,period_ns,0.889
-taupo_dtm,power_mw,44.0318
-taupo_dtm,setup_slack_ns,-0.160497
+taupo_dtm,power_mw,44.7257
+taupo_dtm,setup_slack_ns,0.020289
 taupo_dtm,synth_cells,82981
 taupo_dtm,timed_endpoints,34214
 taupo_dtm,wire_length_um,350627

@@ -45,11 +45,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "flip-flops become scan flip-flops and are stitched into eight chains after placement"
-
-# ============================================================================
-# Registers that synthesis moved
-# ============================================================================
-
-[[retimed]]
-registers = ["u_builder.solver_iterations[*]", "u_builder.u_solver.iterations_left[*]", "u_builder.u_divider.remaining[*]"]
-reason = "synthesis merges or removes the upper bits of the solver's iteration count, which have no partner in the netlist, so the counters that load from them differ from a free start; equiv holds the final netlist to the synthesized one"
