@@ -218,7 +218,9 @@ builds a tree below each gate. Three corrections follow it:
    branch are removed one at a time until the branch's latest register is
    within 20 ps of the mean of all registers at SS. This places the port
    registers on the free clock (``s_axis_tready`` among them) near the mean
-   arrival, against which the port budgets count.
+   arrival, against which the port budgets count. Their leaf nets still span
+   the die, and the clock-pin slew there is 116 ps at TT against the limit of
+   60 ps (run 06). Leaf buffers near the registers are needed.
 
 5.2 Skew and insertion delay
 ----------------------------

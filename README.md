@@ -18,11 +18,51 @@ north-west, pixels entering on the west edge and leaving on the east.
 
 ## Status
 
-STATUS_TEXT
+The design is **not signed off**. `make signoff` has run on the routed
+block to the verdict **SIGNOFF OPEN**: every check of the sign-off command
+passes or is listed in `signoff/pending`, and every own check passes. The
+open items are hold at FF (-1.0 ps on 3 scan hops), the clock-pin slew of the
+26 free-running registers at TT (116 ps against 60 ps), the RTL check's six
+registers behind two bits that synthesis removes, and the cell count against
+the plan. The ECO stage passes the routed block through, because an ECO
+costs a full second detailed route on this router version (run 05).
+
+The figures below are from the RTL of the freeze (afecf6b), built stage by
+stage in one build folder with `NUM_CORES=8` by the flow scripts of commit
+ed8e676 (each stage's inputs unchanged since it ran), and from the run of
+`make signoff` on that build with the sign-off configuration of commit
+53dfc5a (run 06). A `make signoff` from a clean
+checkout was started at commit 166cd5b. It reproduced synthesis and placement
+bit for bit and the clock tree and global route figure for figure, and was
+stopped in detailed routing, when a second router on the same machine
+exhausted its 48 GB. No clean-checkout run has reached its verdict yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-STATUS_TABLE
+| Clock, setup at SS, func | 889 ps, WNS >= 0 | +20.3 ps WNS, TNS 0 | run 06, sign-off |
+| Setup at FF, and in shift mode | WNS >= 0 | met | run 06, sign-off |
+| Hold at FF, func and shift | >= 0 | -1.0 ps on 3 endpoints | run 06, sign-off (pending) |
+| Clock skew at the registers | 60 ps (physical plan) | 48.0 ps SS, 42.0 ps FF | run 06, `clock_report.tcl` |
+| Clock-pin slew at TT | <= 60 ps | 116.3 ps on 21 pins | run 06, sign-off (pending) |
+| Routing | no DRC, LVS or router marker | DRC, LVS and routing pass | run 06, sign-off |
+| Static IR drop | <= 2% per rail | 1.63% (11.4 mV) on the worse rail, fed at the M8 crossings | run 06, sign-off |
+| Power, workload at 889 ps | reported | 44.7 mW | run 06, sign-off |
+| Leakage at TT, before and after recovery | reported | 0.844 mW, then 0.763 mW (9.5% less) | run 06, `leakage.tcl` |
+| Vt mix, final | SLVT <= 28%, RVT >= 30% | SLVT 12.9%, RVT 83.4% | run 06, `vt_mix.tcl` |
+| Scan | 8 chains, shift through each | 1,053 or 1,054 flops, all 8 shift | run 06, `make scan-shift` |
+| Throughput | 2 pixels per cycle | 2.0 | bench `test=workload` |
+| Latency | <= 24 cycles | 17 cycles | bench `test=workload` |
+| Table rebuild | <= 20,000 cycles | 9,232 (13,993 worst-case builder count) | bench `test=workload` |
+| Coverage | 90% of lines and branches | 98.8% lines, 98.1% branches | sign-off coverage, in CI |
+| Outline | about 1.6:1, 56% starting utilization | 198.936 x 125.280 um die, 194.616 x 120.960 um core, 56.0% | run 03, floorplan |
+| Size | about 50,000 cells | 82,981 synthesized, 87,318 placed and routed without fill | runs 01 and 06 (pending) |
+
+Known weaknesses: `m_axis_tuser` and `m_axis_tlast` are unknown after reset
+until the first beat leaves, because the lanes' `sof` and `last` pipes have
+no reset; `make reset-x` checks them only while `m_axis_tvalid` is high. The
+cell count is about 65% over the plan. The gate-level simulations have no
+delays. The clock-pin slew and hold misses need new cells, which the ECO
+stage cannot place without a second full detailed route.
 
 ## RTL freeze
 
