@@ -12,7 +12,7 @@ clocked by `core_clk` at 1.125 GHz (889 ps), with five SRAMs
 
 ![Routed block](runs/routed.png)
 
-The routed block above is from run 05: lane 0 and its two curve SRAMs in
+The routed block above is from run 06: lane 0 and its two curve SRAMs in
 the north half, lane 1 in the south half, the metadata SRAM in the
 north-west, pixels entering on the west edge and leaving on the east.
 
@@ -36,6 +36,8 @@ checkout was started at commit 166cd5b. It reproduced synthesis and placement
 bit for bit and the clock tree and global route figure for figure, and was
 stopped in detailed routing, when a second router on the same machine
 exhausted its 48 GB. No clean-checkout run has reached its verdict yet.
+`make ci` passed in a fresh clone of commit 94ff6a3 with an empty home
+folder.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
