@@ -37,7 +37,9 @@ bit for bit and the clock tree and global route figure for figure, and was
 stopped in detailed routing, when a second router on the same machine
 exhausted its 48 GB. No clean-checkout run has reached its verdict yet.
 `make ci` passed in a fresh clone of commit 94ff6a3 with an empty home
-folder.
+folder. On the last commit its function part was repeated in a fresh clone
+and passed, and the inputs of its placement flow are unchanged since
+94ff6a3.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
