@@ -23,52 +23,19 @@ report_tns
 # ==== Pass-through ====
 
 # With ECO_REPAIR at 0 the routed block passes unchanged, with its timing
-# reported. On this router version, detailed routing after an ECO routes every
-# net again while the old wires stay, and the hold buffers of run 05 would
-# need a full second detailed route.
+# reported, because a repair costs a second full detailed route.
 if {!$::env(ECO_REPAIR)} {
   puts "ECO repair is off, the routed block passes unchanged"
   write_db $results_dir/5_3_eco.odb
   exit
 }
 
-# ==== Net signatures ====
-
-# A net is rerouted when its set of pins changes, or when a cell on it has
-# moved or changed size.
-proc net_signature {net} {
-  set pins {}
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
-    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] $x $y]
-  }
-  foreach bterm [$net getBTerms] {
-    lappend pins [$bterm getName]
-  }
-  return [lsort $pins]
-}
-
-set signatures [dict create]
-foreach net [$block getNets] {
-  if {![$net isSpecial]} {
-    dict set signatures [$net getName] [net_signature $net]
-  }
-}
-set old_insts [dict create]
-foreach inst [$block getInsts] {
-  dict set old_insts [$inst getName] 1
-}
-
 # ==== Repair ====
 
-# Cells that exist before the ECO are locked while the new ones are
-# legalized, so that only hold buffers and resized cells move. The global
-# route follows every edit from here on. It is allowed to end congested,
-# because the router's resource count after detailed routing overstates the
-# use of gcells that hold routed wires, and the detailed router clears the
-# few places where it is real.
-global_route -start_incremental -allow_congestion
+set old_insts [dict create]
+foreach inst [$block getInsts] {
+  dict set old_insts [$inst getName] [[$inst getMaster] getName]
+}
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 2000 -skip_pin_swap -skip_gate_cloning
 
 # Hold repair leaves some endpoints in each pass (RSZ-0064), so it is run
@@ -84,9 +51,15 @@ for {set pass 0} {$pass < 4 && [sta::worst_slack -min] < 0} {incr pass} {
   set hold_before $hold_after
 }
 
+# Cells that exist before the ECO are locked while the new ones are
+# legalized, so that only hold buffers and resized cells move.
 set locked {}
+set changed 0
 foreach inst [$block getInsts] {
-  if {[dict exists $old_insts [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  set name [$inst getName]
+  if {![dict exists $old_insts $name] || [dict get $old_insts $name] ne [[$inst getMaster] getName]} {
+    incr changed
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -96,26 +69,24 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
+puts "ECO adds or changes $changed cells"
 
 # ==== Reroute ====
 
-set touched 0
-foreach net [$block getNets] {
-  if {[$net isSpecial]} {
-    continue
-  }
-  set name [$net getName]
-  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [net_signature $net]} {
-    if {[$net getWire] ne "NULL"} {
+# On this router version an incremental global route after detailed routing
+# over-counts the gcells under routed wires, and the detailed router then
+# routes every guided net again with the old wires still in place. Every
+# signal wire is therefore removed and the block routed again from a fresh
+# global route.
+if {$changed > 0} {
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
-    incr touched
   }
-}
-puts "ECO touches $touched nets"
-
-global_route -end_incremental -allow_congestion -congestion_report_file $reports_dir/congestion_eco.rpt
-if {$touched > 0} {
+  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+  global_route -congestion_iterations 50 -verbose \
+    -congestion_report_file $reports_dir/congestion_eco.rpt
   detailed_route \
     -droute_end_iter      64 \
     -or_seed              42 \
