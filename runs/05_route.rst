@@ -73,8 +73,17 @@ stopped.
 With the corrected reading the routed block misses hold by 0.9 ps, so the
 ECO stage now passes the block through unless ``ECO_REPAIR=1`` is given, and
 the misses that sign-off finds stand in ``signoff/pending``. A working ECO
-needs every signal wire removed after the repair, keeping the guides, and a
-full detailed route.
+needs every signal wire removed after the repair and a full detailed route.
+
+These steps were then run by hand in a scratch build on this routed block,
+with 12 threads, after the sign-off of run 06. Hold repair against the SPEF
+found 217 endpoints under its 6 ps margin and inserted 36 buffers. With every
+signal wire removed, a fresh global route had no overflow (17.8% usage), and
+the detailed route converged to 0 violations in 55 minutes with a peak of
+29 GB. The result read +46.4 ps of setup at SS and +1.6 ps of hold at FF in
+``func`` mode before leakage recovery. The ECO stage's repair branch now
+follows these steps, but it has not run as a stage, and no sign-off run has
+read its result.
 
 An earlier attempt at the same ECO ran beside a second detailed route from
 a clean checkout on the same machine, and the two together exhausted its

@@ -24,12 +24,18 @@ passes or is listed in `signoff/pending`, and every own check passes. The
 open items are hold at FF (-1.0 ps on 3 scan hops), the clock-pin slew of the
 26 free-running registers at TT (116 ps against 60 ps), the RTL check's six
 registers behind two bits that synthesis removes, and the cell count against
-the plan. The ECO stage passes the routed block through, because an ECO
-costs a full second detailed route on this router version (run 05).
+the plan. The ECO stage passes the routed block through by default, because an ECO
+costs a full second detailed route on this router version (run 05). Its
+repair branch (`ECO_REPAIR=1`) now routes the block again from a fresh global
+route. The same steps, run by hand in a scratch build, fixed the hold misses
+with 36 buffers and routed clean in 55 minutes (run 05), but the stage itself
+and a sign-off of its result have not run yet.
 
 The figures below are from the RTL of the freeze (afecf6b), built stage by
 stage in one build folder with `NUM_CORES=8` by the flow scripts of commit
-ed8e676 (each stage's inputs unchanged since it ran), and from the run of
+ed8e676 (each stage's inputs unchanged since it ran, except the ECO
+stage's repair branch, which this build did not use and which changed in
+1db13db), and from the run of
 `make signoff` on that build with the sign-off configuration of commit
 53dfc5a (run 06). A `make signoff` from a clean
 checkout was started at commit 166cd5b. It reproduced synthesis and placement
