@@ -75,7 +75,7 @@ ECO stage now passes the block through unless ``ECO_REPAIR=1`` is given, and
 the misses that sign-off finds stand in ``signoff/pending``. A working ECO
 needs every signal wire removed after the repair and a full detailed route.
 
-These steps were then run by hand in a scratch build on this routed block,
+These steps were then run as a separate script in a scratch build on this routed block,
 with 12 threads, after the sign-off of run 06. Hold repair against the SPEF
 found 217 endpoints under its 6 ps margin and inserted 36 buffers. With every
 signal wire removed, a fresh global route had no overflow (17.8% usage), and

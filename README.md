@@ -27,7 +27,7 @@ registers behind two bits that synthesis removes, and the cell count against
 the plan. The ECO stage passes the routed block through by default, because an ECO
 costs a full second detailed route on this router version (run 05). Its
 repair branch (`ECO_REPAIR=1`) now routes the block again from a fresh global
-route. The same steps, run by hand in a scratch build, fixed the hold misses
+route. The same steps, run as a separate script in a scratch build, fixed the hold misses
 with 36 buffers and routed clean in 55 minutes (run 05), but the stage itself
 and a sign-off of its result have not run yet.
 
