@@ -17,7 +17,7 @@ BUILD        ?= build/flow
 RESULTS       = $(BUILD)/results
 REPORTS       = $(BUILD)/reports
 LOGS          = $(BUILD)/logs
-NUM_CORES    ?= 8
+NUM_CORES    ?= 12
 export FLOW_HOME    ?= /opt/orfs/flow
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_BUILD    = $(BUILD)
@@ -81,7 +81,7 @@ PLACE_SETTINGS = $(PLACE_DENSITY) $(VT_SLVT_TARGET) $(VT_SWAP_SLACK) $(MIN_ROUTI
 # ==== Routing ====
 
 export VT_RECOVER_SLACK ?= 20
-export ECO_REPAIR       ?= 0
+export ECO_REPAIR       ?= 1
 
 ROUTE_SETTINGS = $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ASAP7_USE_VT) $(FLOW_DONT_USE)
 

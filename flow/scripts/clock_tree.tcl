@@ -237,3 +237,110 @@ proc trim_ungated_branch {block port target_ps} {
   }
   puts "Took $removed delay buffers off the ungated branch of [llength $registers] registers"
 }
+
+# ==== Leaves of the ungated branch ====
+
+# The tree builder gives the few ungated registers, which sit at the west and
+# east port channels and at the reset synchronizer, two leaf nets that each
+# span the die, and their clock pins then see over 100 ps of slew at typical
+# (60 ps is the limit). The sinks of those leaf nets are grouped by place,
+# and each group gets a leaf buffer of its own at its centre, driven from the
+# nearest of the old leaf nets.
+proc split_ungated_leaves {block port radius_um} {
+  lassign [ungated_branch $block $port] registers -
+  set leaf_nets {}
+  foreach inst $registers {
+    set net [[$inst findITerm CLK] getNet]
+    if {[lsearch -exact $leaf_nets $net] < 0} {
+      lappend leaf_nets $net
+    }
+  }
+  # Sinks: the register and SRAM clock pins on those nets. The builder's
+  # dummy loads stay where they are.
+  set sinks {}
+  foreach net $leaf_nets {
+    foreach iterm [$net getITerms] {
+      set master [[$iterm getInst] getMaster]
+      if {[$iterm getIoType] eq "INPUT" && ([$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]])} {
+        lappend sinks $iterm
+      }
+    }
+  }
+  # Greedy grouping: a sink joins the first group whose first member lies
+  # within the radius (Manhattan), else it starts a group.
+  set radius [um_to_dbu $radius_um]
+  set groups {}
+  foreach iterm $sinks {
+    lassign [iterm_point $iterm] x y
+    set placed 0
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] gx gy members
+      if {abs($x - $gx) + abs($y - $gy) <= $radius} {
+        lappend members $iterm
+        lset groups $i [list $gx $gy $members]
+        set placed 1
+        break
+      }
+    }
+    if {!$placed} {
+      lappend groups [list $x $y [list $iterm]]
+    }
+  }
+  set db [ord::get_db]
+  set index 0
+  foreach group $groups {
+    lassign $group - - members
+    set sx 0
+    set sy 0
+    foreach iterm $members {
+      lassign [iterm_point $iterm] x y
+      incr sx $x
+      incr sy $y
+    }
+    set cx [expr {$sx / [llength $members]}]
+    set cy [expr {$sy / [llength $members]}]
+    # The nearest old leaf driver feeds the new buffer.
+    set best ""
+    set best_distance 1e18
+    foreach net $leaf_nets {
+      lassign [iterm_point [$net getFirstOutput]] dx dy
+      set distance [expr {abs($dx - $cx) + abs($dy - $cy)}]
+      if {$distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    set master_name [expr {[llength $members] > 6 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+    set master [$db findMaster $master_name]
+    set name "clkleaf_${index}_$port"
+    set buffer [odb::dbInst_create $block $master $name]
+    set width [[$buffer getMaster] getWidth]
+    $buffer setLocation [expr {$cx - $width / 2}] $cy
+    $buffer setPlacementStatus PLACED
+    set output [odb::dbNet_create $block "clkleafnet_${index}_$port"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $best
+    [$buffer findITerm Y] connect $output
+    foreach iterm $members {
+      $iterm disconnect
+      $iterm connect $output
+    }
+    puts [format "Leaf buffer %s (%s) at %.1f %.1f um for %d sinks, fed from %s" $name $master_name \
+      [dbu_to_um $cx] [dbu_to_um $cy] [llength $members] [$best getName]]
+    incr index
+  }
+  # An old leaf net left without loads loses its driver.
+  foreach net $leaf_nets {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      set driver [[$net getFirstOutput] getInst]
+      puts "Removed [$driver getName], which no longer drives a load"
+      remove_clock_buffer $block [$driver getName]
+    }
+  }
+}

@@ -43,6 +43,9 @@ attach_sram_clocks $block $sram_sources
 
 # ==== Ungated branch ====
 
+# Leaf buffers by place for the ungated registers, then the balancer's delay
+# buffers off their branch.
+split_ungated_leaves $block core_clk 25
 trim_ungated_branch $block core_clk 20
 estimate_parasitics -placement
 

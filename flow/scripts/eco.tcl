@@ -23,7 +23,8 @@ report_tns
 # ==== Pass-through ====
 
 # With ECO_REPAIR at 0 the routed block passes unchanged, with its timing
-# reported, because a repair costs a second full detailed route.
+# reported. The default is 1: a repair, if one is needed, costs a second full
+# detailed route.
 if {!$::env(ECO_REPAIR)} {
   puts "ECO repair is off, the routed block passes unchanged"
   write_db $results_dir/5_3_eco.odb
@@ -40,9 +41,12 @@ repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 2000 -skip_pin_
 
 # Hold repair leaves some endpoints in each pass (RSZ-0064), so it is run
 # again while that brings the worst hold slack up.
+# Repair starts only below 1 ps of hold slack, since the extraction here read
+# within 0.1 ps of sign-off's on the same block (-0.9 ps in runs/05, -1.0 ps
+# in runs/06), and aims at 10 ps.
 set hold_before [sta::worst_slack -min]
-for {set pass 0} {$pass < 4 && [sta::worst_slack -min] < 0} {incr pass} {
-  repair_timing -hold -hold_margin 6 -max_buffer_percent 10 -max_utilization 80
+for {set pass 0} {$pass < 4 && [sta::worst_slack -min] < 1.0} {incr pass} {
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -max_utilization 80
   set hold_after [sta::worst_slack -min]
   puts [format "Hold pass %d: %.1f ps to %.1f ps" $pass $hold_before $hold_after]
   if {$hold_after <= $hold_before} {

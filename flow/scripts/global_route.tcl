@@ -29,11 +29,14 @@ report_tns
 # ==== Repair ====
 
 # Electrical and timing repair against the routed estimates, with the global
-# route kept up to date incrementally.
+# route kept up to date incrementally. Hold is repaired to 16 ps: in the
+# route of 2026-12-21 (runs/05), a 10 ps margin here came out at -0.9 ps
+# after detailed routing, 6.5 ps of it lost to legalization and the
+# incremental route and 4.5 ps to the routed wires.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -repair_tns 100 -max_passes 10000
-repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -max_utilization 75
+repair_timing -hold -hold_margin 16 -max_buffer_percent 10 -max_utilization 75
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports_dir/congestion_grt_repair.rpt
 
