@@ -205,7 +205,7 @@ tree with too many levels. The flip-flops stay RVT. Clock nets are routed on
 M4 to M7.
 
 The builder treats the clock gates as sinks of one tree from the port and
-builds a tree below each gate. Three corrections follow it:
+builds a tree below each gate. Four corrections follow it:
 
 1. The metadata SRAM's clock pin shares a net with registers. It is taken off
    before the tree is built, since the builder would put it on a macro tree
@@ -213,14 +213,22 @@ builds a tree below each gate. Three corrections follow it:
    of the register tree.
 2. The curve SRAMs alone sit behind their gate, so they stay on it, and the
    builder balances that branch with the others like any gated branch.
-3. The latency balancer brings the 26 free-running registers in late,
-   because they lie far apart on a short tree. Its delay buffers on that
-   branch are removed one at a time until the branch's latest register is
-   within 20 ps of the mean of all registers at SS. This places the port
-   registers on the free clock (``s_axis_tready`` among them) near the mean
-   arrival, against which the port budgets count. Their leaf nets still span
-   the die, and the clock-pin slew there is 116 ps at TT against the limit of
-   60 ps (run 06). Leaf buffers near the registers are needed.
+3. The builder gives the 26 free-running registers and the metadata SRAM
+   two leaf nets that span the die, from the west port channel and the reset
+   synchronizer to the east port channel. In run 06 their clock pins saw
+   116 ps of slew at TT against the limit of 60 ps. The sinks of those two
+   nets are therefore grouped by place (a sink joins a group whose first
+   member lies within 25 um, Manhattan), and each group gets a leaf buffer of
+   its own at its centre, BUFx8 for more than six sinks and BUFx4 otherwise,
+   fed from the nearer of the two old leaf nets. The builder's dummy loads
+   stay where they are. On the placed block of run 06 this took the worst
+   slew at those pins from 186 ps to 35 ps at SS in the placement estimate.
+4. The latency balancer brings the free-running registers in late, because
+   they lie far apart on a short tree. Its delay buffers on that branch are
+   removed one at a time until the branch's latest register is within 20 ps
+   of the mean of all registers at SS. This places the port registers on the
+   free clock (``s_axis_tready`` among them) near the mean arrival, against
+   which the port budgets count.
 
 5.2 Skew and insertion delay
 ----------------------------
@@ -316,7 +324,12 @@ arrival of the built tree. The clock tree stage repairs setup with a margin
 of 10 ps and hold with a margin of 12 ps at both corners. Global route runs
 with the platform's 25% adjustment on every layer, then repairs slew, setup
 (5 ps margin) and hold (10 ps margin) against routed estimates with the
-global route kept up to date. Detailed route runs for at most 64 iterations.
+global route kept up to date. Hold is repaired there to 16 ps: with 10 ps
+(runs 05 and 06) the worst hop came out at -0.9 ps after detailed routing,
+6.5 ps of the margin lost to legalization and the incremental route, and the
+rest to the routed wires. Detailed route runs for at most 64 iterations.
+Every OpenROAD stage runs with ``NUM_CORES`` threads, 12 by default, since
+the router's result depends on the thread count.
 
 10. ECO and final views
 =======================
@@ -326,13 +339,17 @@ platform's rules and that is read for each corner. Extraction inside a
 session with both corners loaded leaves the wire loads off the slow corner,
 and it drops the router's patches from a database that is written later.
 
-The ECO stage repairs the setup and hold misses of the routed block (hold
-with a margin of 6 ps) when ``ECO_REPAIR=1`` is given. Cells that existed
-before are locked while the new ones are legalized, every net whose pins or
-cells changed loses its wires, and the global and detailed routers route
-those nets again. On this router version the detailed router then routes
-every guided net again, so an ECO costs a full detailed route, and by
-default the stage passes the routed block through with its timing reported.
+The ECO stage (``ECO_REPAIR=1``, the default) repairs setup misses of the
+routed block, and hold when the worst hold slack is under 1 ps, to a margin
+of 10 ps, in up to four passes. Cells that existed before are locked while
+the new ones are legalized. If any cell was added or changed, every signal
+wire is removed and the block is routed again from a fresh global route. On
+this router version an incremental global route over a routed block
+over-counts the gcells under the old wires, and the detailed router then
+routes every guided net again with the old wires in place (791,008
+violations in its first iteration, run 05), so an ECO costs a full detailed
+route. With nothing to repair the block passes unchanged. ``ECO_REPAIR=0``
+passes it through in any case, with its timing reported.
 
 The final stage recovers leakage on the routed block. SLVT and LVT cells off
 the clock network are tried in RVT in batches, the cells with the most

@@ -639,6 +639,17 @@ freeze on, the outline below is a fixed target, and an RTL change needs a
 reason from a report, a review finding or a failing test. The figures of the
 frozen RTL are given below.
 
+Changes after the freeze:
+
+- The ellipse solver's request to the divider held its step count (25 or 24)
+  in a five-bit register whose upper four bits only ever load the same
+  value. Synthesis removes the two constant-one bits, and the sign-off RTL
+  check (run 06) found them without a partner in the netlist, with six
+  registers (the divider's ``remaining[4:3]`` and the solver's
+  ``iterations_left``) unproved behind them. Only the lowest bit is now a
+  register and the upper four are constant. The bench runs and coverage
+  passed unchanged on the new RTL.
+
 ==============================  ============================================
 Figure                          Value
 ==============================  ============================================

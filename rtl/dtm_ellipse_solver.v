@@ -25,7 +25,7 @@ module dtm_ellipse_solver #(
   output reg                    done,
   output reg                    divide_start,
   output reg  [25:0]            divide_divisor,
-  output reg  [4:0]             divide_iterations,
+  output wire [4:0]             divide_iterations,
   input  wire                   divide_busy,
   input  wire [28:0]            divide_quotient,
   output wire [ELLIPSES*56-1:0] ell_q_start_0,
@@ -416,19 +416,26 @@ module dtm_ellipse_solver #(
 
   // ==== Divider requests ====
 
+  // A division runs for 25 or 24 steps, so only the lowest bit of the count
+  // is held; the upper bits are constant rather than registers that only
+  // ever load the same value.
+  reg divide_odd;
+
+  assign divide_iterations = {4'b1100, divide_odd};
+
   always @(posedge clk) begin
     if (load_cycle) begin
       if (store_pending == D_DIVIDE_MAJOR) begin
-        divide_divisor    <= sum[25:0];
-        divide_iterations <= 5'd25;
+        divide_divisor <= sum[25:0];
+        divide_odd     <= 1'b1;
       end
       else if (code_kind == KIND_MINOR_DIVIDE) begin
-        divide_divisor    <= temp3[25:0];
-        divide_iterations <= 5'd25;
+        divide_divisor <= temp3[25:0];
+        divide_odd     <= 1'b1;
       end
       else begin
-        divide_divisor    <= {6'd0, width_shifted[11:0], 8'd0};
-        divide_iterations <= 5'd24;
+        divide_divisor <= {6'd0, width_shifted[11:0], 8'd0};
+        divide_odd     <= 1'b0;
       end
     end
   end
