@@ -641,7 +641,7 @@ frozen RTL are given below.
 
 Changes after the freeze:
 
-- The ellipse solver's request to the divider held its step count (25 or 24)
+- Commit 25f2e55. The ellipse solver's request to the divider held its step count (25 or 24)
   in a five-bit register whose upper four bits only ever load the same
   value. Synthesis removes the two constant-one bits, and the sign-off RTL
   check (run 06) found them without a partner in the netlist, with six

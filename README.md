@@ -83,6 +83,11 @@ starting utilization and an aspect ratio of about 1.6, the die is
 a fixed target from the freeze on, and a later RTL change needs a reason from
 a report, a review finding or a failing test.
 
+One change followed the freeze, in commit 25f2e55: the ellipse solver's
+divider step count (25 or 24) keeps only its lowest bit in a register,
+because synthesis removed the two constant bits above it and the sign-off
+RTL check of run 06 found six registers unproved behind them.
+
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off;
