@@ -51,6 +51,9 @@ export FLOW_DONT_USE ?= *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7*
 
 # ==== Floorplan ====
 
+# The core outline fixed at the RTL freeze (width and height in um). Left
+# empty, the outline is solved from the utilization and the aspect ratio.
+export CORE_SIZE         ?= 194.616 120.960
 export CORE_UTILIZATION  ?= 56
 export CORE_ASPECT_RATIO ?= 1.6
 export CORE_MARGIN       ?= 2.16
@@ -62,7 +65,7 @@ export MACRO_HALO        ?= 1.08 0.54
 export TAP_DISTANCE      ?= 25
 export SCAN_CHAINS       ?= 8
 
-FLOORPLAN_SETTINGS = $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_MARGIN) $(TABLE_BAND) \
+FLOORPLAN_SETTINGS = $(CORE_SIZE) $(CORE_UTILIZATION) $(CORE_ASPECT_RATIO) $(CORE_MARGIN) $(TABLE_BAND) \
                      $(META_OFFSET) $(PIN_CHANNEL) $(CHANNEL_KEEPOUT) $(MACRO_HALO) $(TAP_DISTANCE) \
                      $(SCAN_CHAINS) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ASAP7_USE_VT)
 

@@ -266,30 +266,35 @@ proc split_ungated_leaves {block port radius_um} {
       }
     }
   }
-  # Greedy grouping: a sink joins the first group whose first member lies
-  # within the radius (Manhattan), else it starts a group.
+  # Greedy grouping: a register joins the first register group whose first
+  # member lies within the radius (Manhattan), else it starts a group. An
+  # SRAM clock pin (25 fF, some fifty register clock pins) has a group and a
+  # strong buffer of its own: shared with a register in the run of
+  # 2026-12-21 (runs/07), a BUFx4 left that register's clock pin at 65 ps at
+  # TT.
   set radius [um_to_dbu $radius_um]
   set groups {}
   foreach iterm $sinks {
     lassign [iterm_point $iterm] x y
+    set macro [[[$iterm getInst] getMaster] isBlock]
     set placed 0
-    for {set i 0} {$i < [llength $groups]} {incr i} {
-      lassign [lindex $groups $i] gx gy members
-      if {abs($x - $gx) + abs($y - $gy) <= $radius} {
+    for {set i 0} {!$macro && $i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] gx gy members kind
+      if {$kind eq "registers" && abs($x - $gx) + abs($y - $gy) <= $radius} {
         lappend members $iterm
-        lset groups $i [list $gx $gy $members]
+        lset groups $i [list $gx $gy $members $kind]
         set placed 1
         break
       }
     }
     if {!$placed} {
-      lappend groups [list $x $y [list $iterm]]
+      lappend groups [list $x $y [list $iterm] [expr {$macro ? "macro" : "registers"}]]
     }
   }
   set db [ord::get_db]
   set index 0
   foreach group $groups {
-    lassign $group - - members
+    lassign $group - - members kind
     set sx 0
     set sy 0
     foreach iterm $members {
@@ -310,7 +315,13 @@ proc split_ungated_leaves {block port radius_um} {
         set best_distance $distance
       }
     }
-    set master_name [expr {[llength $members] > 6 ? "BUFx8_ASAP7_75t_L" : "BUFx4_ASAP7_75t_L"}]
+    if {$kind eq "macro"} {
+      set master_name BUFx12f_ASAP7_75t_L
+    } elseif {[llength $members] > 6} {
+      set master_name BUFx8_ASAP7_75t_L
+    } else {
+      set master_name BUFx6f_ASAP7_75t_L
+    }
     set master [$db findMaster $master_name]
     set name "clkleaf_${index}_$port"
     set buffer [odb::dbInst_create $block $master $name]

@@ -147,8 +147,13 @@ proc tap_area {} {
 set taps 0.0
 for {set pass 1} {$pass <= 3} {incr pass} {
   set core_area   [expr {($cell_area + $scan_growth + $macro_area + $taps) / $utilization}]
-  set core_height [expr {round(sqrt($core_area / $aspect) / $height_step) * $height_step}]
-  set core_width  [expr {round($core_area / $core_height / $width_step) * $width_step}]
+  if {[llength $::env(CORE_SIZE)] == 2} {
+    # The outline of the RTL freeze, a fixed target from then on.
+    lassign $::env(CORE_SIZE) core_width core_height
+  } else {
+    set core_height [expr {round(sqrt($core_area / $aspect) / $height_step) * $height_step}]
+    set core_width  [expr {round($core_area / $core_height / $width_step) * $width_step}]
+  }
   if {$core_height < 2 * $table_height + 10 * $row_height} {
     error "a core of $core_height um leaves no centre band between the SRAM rows"
   }
