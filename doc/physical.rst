@@ -33,9 +33,15 @@ Core at 56%                                    23,536.3
 =============================================  ==============
 
 The scan growth is 0.0729 um2 a flop, the difference between SDFHx1
-(1.35 um wide) and DFFHQNx1 (1.08 um). The outline is fixed at RTL freeze,
-so the floorplan stage derives it again from each synthesized netlist and
-writes the result to ``reports/floorplan.json``.
+(1.35 um wide) and DFFHQNx1 (1.08 um). The table gives the netlist of the
+RTL freeze, from which the outline below was solved. The outline is fixed
+from the freeze on: ``CORE_SIZE`` (194.616 x 120.960 um) holds it, and the
+floorplan stage solves it from the synthesized netlist only when that
+setting is empty. Run 07 still solved it, and the netlist after the change
+that followed the freeze (83,196 cells, 10,624.7 um2) made the core four
+sites (0.216 um) wider. With ``CORE_SIZE`` the same netlist starts at
+56.08%. The stage writes its outline and figures to
+``reports/floorplan.json``.
 
 1.2 Core and die
 ----------------
@@ -47,7 +53,7 @@ taken near the square root of the area over the aspect ratio of 1.6, and the
 width, a multiple of 0.216 um, takes up the remaining area. The taps depend
 on the outline, so the outline is solved twice, the second time with the tap
 area of the first. The die adds a margin of 2.16 um on every side for the
-pins. The outline at the current RTL is given below.
+pins. The outline solved at the RTL freeze, and held since, is given below.
 
 =====================  ==========================
 Quantity               Value
@@ -217,12 +223,16 @@ builds a tree below each gate. Four corrections follow it:
    two leaf nets that span the die, from the west port channel and the reset
    synchronizer to the east port channel. In run 06 their clock pins saw
    116 ps of slew at TT against the limit of 60 ps. The sinks of those two
-   nets are therefore grouped by place (a sink joins a group whose first
-   member lies within 25 um, Manhattan), and each group gets a leaf buffer of
-   its own at its centre, BUFx8 for more than six sinks and BUFx4 otherwise,
-   fed from the nearer of the two old leaf nets. The builder's dummy loads
-   stay where they are. On the placed block of run 06 this took the worst
-   slew at those pins from 186 ps to 35 ps at SS in the placement estimate.
+   nets are therefore grouped by place (a register joins a group whose first
+   member lies within 25 um, Manhattan), and each group gets a leaf buffer
+   of its own at its centre, BUFx8 for more than six registers and BUFx6f
+   otherwise, fed from the nearer of the two old leaf nets. The metadata
+   SRAM's clock pin (25 fF) has a BUFx12f of its own: in run 07 it shared a
+   BUFx4 with one register, whose clock pin then saw 65.3 ps at TT. The
+   builder's dummy loads stay where they are. On the placed block of run 07
+   this rule gave at most 34 ps at the register clock pins and 28 ps at the
+   SRAM pin at SS in the placement estimate, where the tree builder's leaves
+   alone gave up to 186 ps.
 4. The latency balancer brings the free-running registers in late, because
    they lie far apart on a short tree. Its delay buffers on that branch are
    removed one at a time until the branch's latest register is within 20 ps

@@ -648,7 +648,9 @@ Changes after the freeze:
   registers (the divider's ``remaining[4:3]`` and the solver's
   ``iterations_left``) unproved behind them. Only the lowest bit is now a
   register and the upper four are constant. The bench runs and coverage
-  passed unchanged on the new RTL.
+  passed unchanged on the new RTL. Synthesis then gave 83,196 cells and
+  10,624.7 um2 of cells; the outline stays the frozen one (56.08% starting
+  utilization), held by the flow setting ``CORE_SIZE``.
 
 ==============================  ============================================
 Figure                          Value

@@ -12,8 +12,10 @@ commit cac2680, with an empty build folder and the default settings
 (``NUM_CORES=12``, ``ECO_REPAIR=1``). It rebuilt every result from the RTL
 to GDS and then ran the own checks beside ``signoff run
 signoff/taupo_dtm.toml`` in full. It started at 06:52 and the detailed route
-ended at 08:51 (2026-12-21). For the first 70 minutes of the route a
-``make ci`` in another clone shared the machine on three threads.
+ended at 08:51 (2026-12-21); the verdict came at 09:24. For the first 50
+minutes of the route a ``make ci`` in another clone shared the machine on
+three threads. The run ended **SIGNOFF FAIL** on two items that were not on
+the pending list, and gave the changes that run 08 carries.
 
 Against run 06 it carries three changes: the RTL change after the freeze
 (commit 25f2e55, the divider step count), leaf buffers by place for the
@@ -80,3 +82,62 @@ From the SPEF extracted in a child session and read at each corner, the
 routed block read +38.0 ps of setup at SS and +5.0 ps of hold at FF with
 ``constraints/flow.sdc``. With no setup miss and hold above 1 ps, the ECO
 stage changed no cell and the block passed on without a second route.
+
+5. Recovery and final views
+===========================
+
+The recovery moved 19,181 cells to RVT at slack thresholds from 200 ps down
+to 20 ps, and no scan enable driver needed SLVT. Setup at SS in the flow's
+reading went from +38.0 ps to +19.7 ps, hold stayed at +5.0 ps. The final
+mix is RVT 83.1% and SLVT 13.1%, and leakage at TT fell from 0.844 mW to
+0.767 mW (9.2%, ``make leakage``).
+
+6. Sign-off
+===========
+
+``signoff run`` passed 26 checks, among them slack (all 36 items), DRC,
+LVS, routing, IR, power, electrical, gatesim, equiv, coverage and mutants.
+It failed two, and neither was on the pending list, so the verdict was
+SIGNOFF FAIL:
+
+- clocks: ``u_stream/bank`` saw 65.3 ps of clock slew at TT (limit 60 ps),
+  in both modes. It shared the BUFx4 leaf ``clkleaf_3_core_clk`` with the
+  metadata SRAM, whose clock pin is 25 fF. The other 8,425 register clock
+  pins, and the 26 free-running ones among them, were within the limit
+  (116.3 ps at 21 pins in run 06).
+- rtl: the change after the freeze took the divider's ``remaining[4:3]``
+  out of the list, but four registers still differ from a free start,
+  ``u_builder.u_solver.iterations_left[3:0]``. The check's notes show that
+  synthesis builds registers ``u_solver.y_iterations[3:1]`` out of the
+  solver's code ROM (the RTL's ``code`` register moved to the ROM's output),
+  and ``iterations_left`` loads from them. Run 06's note named only the two
+  unpartnered RTL registers, so the earlier pending row gave the wrong
+  cause, and removing its row was wrong. A trial with the ROM's address
+  bits listed under ``[[retimed]]`` is recorded in the README.
+
+Every own check passed (floorplan, Vt mix, leakage, clock skew and its
+fault, IR feed points, scan shift and its faults, reset and its fault).
+The main figures are given below.
+
+====================================  ============================
+Figure                                Value
+====================================  ============================
+setup WNS, func, SS                   +19.7 ps
+hold WNS, func and shift, FF          +5.0 ps
+setup WNS, shift, SS                  +2,319 ps
+clock-pin slew at TT                  65.3 ps at 1 pin
+clock skew (sign-off)                 45.1 ps
+port register skew (sign-off), SS     19.3 ps
+clock skew (``clock_report.tcl``)     52.7 ps SS, 34.0 ps FF
+power, workload at TT                 44.8 mW (leakage 0.80 mW)
+static IR drop                        1.63% VDD, 1.07% VSS
+DRC markers judged                    0 (19,988 of stock rules)
+router markers, opens, shorts         0
+placed cells                          88,238
+cell area                             11,557 um2
+core area                             23,567 um2 (194.832 x 120.960 um)
+====================================  ============================
+
+With ``--record`` the figures were written to ``runs/signoff.csv`` and not
+compared. The worst paths and notes are in ``runs/07_excerpts.txt``,
+written by ``flow/scripts/excerpts.py``.

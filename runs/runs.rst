@@ -13,8 +13,8 @@ placer's estimate with ideal clocks, and the overflow is that of a trial
 global route. From run 04 on the clocks are propagated through the built
 tree, and routed figures are extracted with the platform's rules and timed
 with the flow's constraints (``scan_en`` free). DRC counts the router's
-markers after detailed routing. Run 06's figures are the sign-off
-command's own timing and checks.
+markers after detailed routing. The figures of runs 06 and later are the
+sign-off command's own timing and checks.
 
 ====  ==============================  ===========  =========  =========  ========  ========  ====  ==========  =================
 Run   Design                          Stage        WNS (ps)   TNS (ps)   Hold      Overflow  DRC   Cells       Area (um2)
@@ -26,4 +26,5 @@ Run   Design                          Stage        WNS (ps)   TNS (ps)   Hold   
 04    afecf6b, global route           global rt.   +3.0       0.0        +3.6      0         --    --          --
 05    afecf6b, detailed route         routed       +26.5      0.0        -0.9      0         0     --          --
 06    afecf6b, recovery, sign-off     sign-off     +20.3      0.0        -1.0      0         0     87,318      11,487 cells
+07    cac2680, clean checkout         sign-off     +19.7      0.0        +5.0      0         0     88,238      11,557 cells
 ====  ==============================  ===========  =========  =========  ========  ========  ====  ==========  =================

@@ -18,61 +18,61 @@ north-west, pixels entering on the west edge and leaving on the east.
 
 ## Status
 
-The design is **not signed off**. `make signoff` has run on the routed
-block to the verdict **SIGNOFF OPEN**: every check of the sign-off command
-passes or is listed in `signoff/pending`, and every own check passes. The
-open items are hold at FF (-1.0 ps on 3 scan hops), the clock-pin slew of the
-26 free-running registers at TT (116 ps against 60 ps), the RTL check's six
-registers behind two bits that synthesis removes, and the cell count against
-the plan. The ECO stage passes the routed block through by default, because an ECO
-costs a full second detailed route on this router version (run 05). Its
-repair branch (`ECO_REPAIR=1`) now routes the block again from a fresh global
-route. The same steps, run as a separate script in a scratch build, fixed the hold misses
-with 36 buffers and routed clean in 55 minutes (run 05), but the stage itself
-and a sign-off of its result have not run yet.
+The design is **not signed off**.
 
-The figures below are from the RTL of the freeze (afecf6b), built stage by
-stage in one build folder with `NUM_CORES=8` by the flow scripts of commit
-ed8e676 (each stage's inputs unchanged since it ran, except the ECO
-stage's repair branch, which this build did not use and which changed in
-1db13db), and from the run of
-`make signoff` on that build with the sign-off configuration of commit
-53dfc5a (run 06). A `make signoff` from a clean
-checkout was started at commit 166cd5b. It reproduced synthesis and placement
-bit for bit and the clock tree and global route figure for figure, and was
-stopped in detailed routing, when a second router on the same machine
-exhausted its 48 GB. No clean-checkout run has reached its verdict yet.
-`make ci` passed in a fresh clone of commit 94ff6a3 with an empty home
-folder. On the last commit its function part was repeated in a fresh clone
-and passed, and the inputs of its placement flow are unchanged since
-94ff6a3.
+Run 07 was one `make signoff` in a clean checkout of commit cac2680 with
+an empty build folder. It ran from the RTL to its verdict in two and a half
+hours (detailed route 50 minutes on 12 threads) and ended
+**SIGNOFF FAIL**: 26 checks passed, including setup (+19.7 ps at SS), hold
+(+5.0 ps at FF, both modes), DRC, LVS, routing, IR, power, electrical,
+gatesim, equiv, coverage and mutants, and every own check passed; two
+checks failed on items that were not in `signoff/pending`:
+
+- clocks: one register, which shared a BUFx4 clock leaf with the metadata
+  SRAM's 25 fF clock pin, saw 65.3 ps of clock slew at TT (limit 60 ps).
+  Commit 311833e gives the SRAM a BUFx12f of its own.
+- rtl: four registers (`u_solver.iterations_left`) differ from the RTL from
+  a free start, because synthesis moves the solver's code register to the
+  output of its ROM. The change after the freeze removed the two registers
+  that run 06 named, but not this cause. The item is back in
+  `signoff/pending`.
+
+Run 08, the same command in a clean checkout of commit 311833e, is running
+at the time of this commit; its verdict is not yet known.
+
+The figures below are from run 07 (commit cac2680, `NUM_CORES=12`,
+`make signoff SIGNOFF_ARGS=--record`). `make ci` passed in a fresh clone of
+commit 50deada with an empty home folder and `CI_CORES=3` (50 minutes).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS, func | 889 ps, WNS >= 0 | +20.3 ps WNS, TNS 0 | run 06, sign-off |
-| Setup at FF, and in shift mode | WNS >= 0 | met | run 06, sign-off |
-| Hold at FF, func and shift | >= 0 | -1.0 ps on 3 endpoints | run 06, sign-off (pending) |
-| Clock skew at the registers | 60 ps (physical plan) | 48.0 ps SS, 42.0 ps FF | run 06, `clock_report.tcl` |
-| Clock-pin slew at TT | <= 60 ps | 116.3 ps on 21 pins | run 06, sign-off (pending) |
-| Routing | no DRC, LVS or router marker | DRC, LVS and routing pass | run 06, sign-off |
-| Static IR drop | <= 2% per rail | 1.63% (11.4 mV) on the worse rail, fed at the M8 crossings | run 06, sign-off |
-| Power, workload at 889 ps | reported | 44.7 mW | run 06, sign-off |
-| Leakage at TT, before and after recovery | reported | 0.844 mW, then 0.763 mW (9.5% less) | run 06, `leakage.tcl` |
-| Vt mix, final | SLVT <= 28%, RVT >= 30% | SLVT 12.9%, RVT 83.4% | run 06, `vt_mix.tcl` |
-| Scan | 8 chains, shift through each | 1,053 or 1,054 flops, all 8 shift | run 06, `make scan-shift` |
+| Clock, setup at SS, func | 889 ps, WNS >= 0 | +19.7 ps WNS, TNS 0 | run 07, sign-off |
+| Setup at FF, and in shift mode | WNS >= 0 | met | run 07, sign-off |
+| Hold at FF, func and shift | >= 0 | +5.0 ps | run 07, sign-off |
+| Clock skew at the registers | 60 ps (physical plan) | 52.7 ps SS, 34.0 ps FF | run 07, `clock_report.tcl` |
+| Clock-pin slew at TT | <= 60 ps | 65.3 ps on 1 pin (fixed in 311833e, not yet signed off) | run 07, sign-off (failed) |
+| Routing | no DRC, LVS or router marker | DRC, LVS and routing pass | run 07, sign-off |
+| Static IR drop | <= 2% per rail | 1.63% (11.4 mV) VDD, 1.07% VSS, fed at the M8 crossings | run 07, sign-off |
+| Power, workload at 889 ps | reported | 44.8 mW at TT | run 07, sign-off |
+| Leakage at TT, before and after recovery | reported | 0.844 mW, then 0.767 mW (9.2% less) | run 07, `leakage.tcl` |
+| Vt mix, final | SLVT <= 28%, RVT >= 30% | SLVT 13.1%, RVT 83.1% | run 07, `vt_mix.tcl` |
+| Scan | 8 chains, shift through each | all 8 shift | run 07, `make scan-shift` |
 | Throughput | 2 pixels per cycle | 2.0 | bench `test=workload` |
 | Latency | <= 24 cycles | 17 cycles | bench `test=workload` |
 | Table rebuild | <= 20,000 cycles | 9,232 (13,993 worst-case builder count) | bench `test=workload` |
 | Coverage | 90% of lines and branches | 98.8% lines, 98.1% branches | sign-off coverage, in CI |
-| Outline | about 1.6:1, 56% starting utilization | 198.936 x 125.280 um die, 194.616 x 120.960 um core, 56.0% | run 03, floorplan |
-| Size | about 50,000 cells | 82,981 synthesized, 87,318 placed and routed without fill | runs 01 and 06 (pending) |
+| Outline | about 1.6:1, 56% starting utilization | frozen 198.936 x 125.280 um die, 194.616 x 120.960 um core; run 07 solved it 0.216 um wider | runs 03 and 07, floorplan |
+| Size | about 50,000 cells | 83,196 synthesized, 88,238 placed and routed without fill | run 07 (pending) |
 
 Known weaknesses: `m_axis_tuser` and `m_axis_tlast` are unknown after reset
 until the first beat leaves, because the lanes' `sof` and `last` pipes have
 no reset; `make reset-x` checks them only while `m_axis_tvalid` is high. The
 cell count is about 65% over the plan. The gate-level simulations have no
-delays. The clock-pin slew and hold misses need new cells, which the ECO
-stage cannot place without a second full detailed route.
+delays. The clock leaves of the free-running registers are fed over long
+wires from two central buffers (up to about 200 ps of slew at their inputs
+at SS in the placement estimate); the sign-off judges the register pins,
+not those inputs. An ECO that must add cells costs a second full detailed
+route on this router version.
 
 ## RTL freeze
 
@@ -86,7 +86,12 @@ a report, a review finding or a failing test.
 One change followed the freeze, in commit 25f2e55: the ellipse solver's
 divider step count (25 or 24) keeps only its lowest bit in a register,
 because synthesis removed the two constant bits above it and the sign-off
-RTL check of run 06 found six registers unproved behind them.
+RTL check of run 06 found six registers unproved behind them. In run 07
+the two registers of the divider were proved, but the solver's four
+`iterations_left` registers still differ, for the cause given above, so the
+check stays open. With the change the synthesized netlist has 83,196 cells
+and 10,624.7 um2 of cells, and the flow holds the frozen outline
+(`CORE_SIZE`), which then starts at 56.08% utilization.
 
 ## Tools
 
