@@ -12,67 +12,74 @@ clocked by `core_clk` at 1.125 GHz (889 ps), with five SRAMs
 
 ![Routed block](runs/routed.png)
 
-The routed block above is from run 06: lane 0 and its two curve SRAMs in
+The routed block above is from run 08: lane 0 and its two curve SRAMs in
 the north half, lane 1 in the south half, the metadata SRAM in the
 north-west, pixels entering on the west edge and leaving on the east.
 
 ## Status
 
-The design is **not signed off**.
+The design is **not signed off**. One `make signoff` from a clean checkout
+(run 08: a fresh clone of commit 311833e, an empty build folder, the
+default settings, `SIGNOFF_ARGS=--record`) rebuilt everything from the RTL
+to GDS and ran to the verdict **SIGNOFF OPEN** in 2 h 51 min, with `make`
+exiting 0. 27 checks of the sign-off command passed, among them setup and
+hold in both modes at every corner, clocks, DRC, LVS, routing, IR, power,
+electrical, gatesim, equiv, coverage and mutants. Every own check passed and
+refused its planted fault.
 
-Run 07 was one `make signoff` in a clean checkout of commit cac2680 with
-an empty build folder. It ran from the RTL to its verdict in two and a half
-hours (detailed route 50 minutes on 12 threads) and ended
-**SIGNOFF FAIL**: 26 checks passed, including setup (+19.7 ps at SS), hold
-(+5.0 ps at FF, both modes), DRC, LVS, routing, IR, power, electrical,
-gatesim, equiv, coverage and mutants, and every own check passed; two
-checks failed on items that were not in `signoff/pending`:
+Open, and listed in `signoff/pending`:
 
-- clocks: one register, which shared a BUFx4 clock leaf with the metadata
-  SRAM's 25 fF clock pin, saw 65.3 ps of clock slew at TT (limit 60 ps).
-  Commit 311833e gives the SRAM a BUFx12f of its own.
-- rtl: four registers (`u_solver.iterations_left`) differ from the RTL from
-  a free start, because synthesis moves the solver's code register to the
-  output of its ROM. The change after the freeze removed the two registers
-  that run 06 named, but not this cause. The item is back in
-  `signoff/pending`.
+- rtl: four registers, `u_builder.u_solver.iterations_left[3:0]`, differ
+  from the RTL from a free start. Synthesis moves the solver's code register
+  to the output of its ROM (registers `u_solver.y_iterations[3:1]` exist
+  only in the netlist), and `iterations_left` loads from them. Listing the
+  ROM's address bits `code[12:9]` under `[[retimed]]` was tried on run 07's
+  layout; the check answered that no listed register reaches those four, so
+  the entry was not kept. `equiv` proves the final netlist equal to the
+  synthesized one.
+- size_plan (project row): 83,196 synthesized cells against the plan's
+  about 50,000; the locked cells limit of 100,000 is twice the plan.
 
-Run 08, the same command in a clean checkout of commit 311833e, is running
-at the time of this commit; its verdict is not yet known.
+The run before it (run 07, clean checkout of cac2680) ended SIGNOFF FAIL on
+one register's clock slew (65.3 ps at TT, shared leaf with the metadata
+SRAM) and on the RTL check, whose row had been removed on a wrong reading
+of run 06's notes; both are corrected in 311833e.
 
-The figures below are from run 07 (commit cac2680, `NUM_CORES=12`,
-`make signoff SIGNOFF_ARGS=--record`). `make ci` passed in a fresh clone of
-commit 50deada with an empty home folder and `CI_CORES=3` (50 minutes).
+The figures below are from run 08 (commit 311833e, `NUM_CORES=12`).
+`make ci` passed in a fresh clone of commit 50deada with an empty home
+folder and `CI_CORES=3` (50 minutes); the later commits change the clock
+tree stage, the floorplan outline setting and documents.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS, func | 889 ps, WNS >= 0 | +19.7 ps WNS, TNS 0 | run 07, sign-off |
-| Setup at FF, and in shift mode | WNS >= 0 | met | run 07, sign-off |
-| Hold at FF, func and shift | >= 0 | +5.0 ps | run 07, sign-off |
-| Clock skew at the registers | 60 ps (physical plan) | 52.7 ps SS, 34.0 ps FF | run 07, `clock_report.tcl` |
-| Clock-pin slew at TT | <= 60 ps | 65.3 ps on 1 pin (fixed in 311833e, not yet signed off) | run 07, sign-off (failed) |
-| Routing | no DRC, LVS or router marker | DRC, LVS and routing pass | run 07, sign-off |
-| Static IR drop | <= 2% per rail | 1.63% (11.4 mV) VDD, 1.07% VSS, fed at the M8 crossings | run 07, sign-off |
-| Power, workload at 889 ps | reported | 44.8 mW at TT | run 07, sign-off |
-| Leakage at TT, before and after recovery | reported | 0.844 mW, then 0.767 mW (9.2% less) | run 07, `leakage.tcl` |
-| Vt mix, final | SLVT <= 28%, RVT >= 30% | SLVT 13.1%, RVT 83.1% | run 07, `vt_mix.tcl` |
-| Scan | 8 chains, shift through each | all 8 shift | run 07, `make scan-shift` |
+| Clock, setup at SS, func | 889 ps, WNS >= 0 | +20.2 ps WNS, TNS 0 | run 08, sign-off |
+| Setup at FF, and in shift mode | WNS >= 0 | met (shift +2,337 ps at SS) | run 08, sign-off |
+| Hold at FF, func and shift | >= 0 | +2.5 ps | run 08, sign-off |
+| Clock skew at the registers | 60 ps (physical plan) | 40.3 ps SS, 31.2 ps FF (sign-off: 38.6 ps) | run 08, `clock_report.tcl` |
+| Clock-pin slew at TT | <= 60 ps | 33.0 ps worst | run 08, sign-off |
+| Routing | no DRC, LVS or router marker | DRC, LVS and routing pass | run 08, sign-off |
+| Static IR drop | <= 2% per rail | 1.64% (11.5 mV) VDD, 1.07% VSS, fed at the M8 crossings | run 08, sign-off |
+| Power, workload at 889 ps | reported | 44.7 mW at TT | run 08, sign-off |
+| Leakage at TT, before and after recovery | reported | 0.844 mW, then 0.757 mW (10.3% less) | run 08, `leakage.tcl` |
+| Vt mix, final | SLVT <= 28%, RVT >= 30% | SLVT 12.1%, RVT 84.4% | run 08, `vt_mix.tcl` |
+| Scan | 8 chains, shift through each | all 8 shift (1,053 or 1,054 flops) | run 08, `make scan-shift` |
 | Throughput | 2 pixels per cycle | 2.0 | bench `test=workload` |
 | Latency | <= 24 cycles | 17 cycles | bench `test=workload` |
 | Table rebuild | <= 20,000 cycles | 9,232 (13,993 worst-case builder count) | bench `test=workload` |
 | Coverage | 90% of lines and branches | 98.8% lines, 98.1% branches | sign-off coverage, in CI |
-| Outline | about 1.6:1, 56% starting utilization | frozen 198.936 x 125.280 um die, 194.616 x 120.960 um core; run 07 solved it 0.216 um wider | runs 03 and 07, floorplan |
-| Size | about 50,000 cells | 83,196 synthesized, 88,238 placed and routed without fill | run 07 (pending) |
+| Outline | about 1.6:1, 56% starting utilization | 198.936 x 125.280 um die, 194.616 x 120.960 um core (frozen), 56.08% | run 08, floorplan |
+| Size | about 50,000 cells | 83,196 synthesized, 87,872 placed and routed without fill | run 08 (pending) |
 
 Known weaknesses: `m_axis_tuser` and `m_axis_tlast` are unknown after reset
 until the first beat leaves, because the lanes' `sof` and `last` pipes have
 no reset; `make reset-x` checks them only while `m_axis_tvalid` is high. The
 cell count is about 65% over the plan. The gate-level simulations have no
-delays. The clock leaves of the free-running registers are fed over long
-wires from two central buffers (up to about 200 ps of slew at their inputs
-at SS in the placement estimate); the sign-off judges the register pins,
-not those inputs. An ECO that must add cells costs a second full detailed
-route on this router version.
+delays. Hold at FF has 2.5 ps of margin. The clock leaves of the
+free-running registers are fed over long wires from two central buffers (up
+to about 200 ps of slew at their inputs at SS in the placement estimate);
+the sign-off judges the register pins, not those inputs. An ECO that must
+add cells costs a second full detailed route on this router version; in
+runs 07 and 08 the routed block needed none.
 
 ## RTL freeze
 
@@ -89,7 +96,7 @@ because synthesis removed the two constant bits above it and the sign-off
 RTL check of run 06 found six registers unproved behind them. In run 07
 the two registers of the divider were proved, but the solver's four
 `iterations_left` registers still differ, for the cause given above, so the
-check stays open. With the change the synthesized netlist has 83,196 cells
+check stays open (run 08). With the change the synthesized netlist has 83,196 cells
 and 10,624.7 um2 of cells, and the flow holds the frozen outline
 (`CORE_SIZE`), which then starts at 56.08% utilization.
 
