@@ -22,7 +22,7 @@ beat at any time and must hold it until it is accepted.
 =========================================================  ==================================
 Condition                                                  Beats held off
 =========================================================  ==================================
-Reset in the trunk or a leaf of the reset tree             every beat
+Reset at the pin, in the trunk or in a leaf                every beat
 The beat on the pins is the last beat of a packet          every beat in the next cycle
 A packet has ended and its build has not finished          every beat
 The builder busy                                           every beat
@@ -46,9 +46,9 @@ A beat leaves on an edge at which ``m_axis_tvalid`` and ``m_axis_tready`` are
 both high, and a beat that is not taken stays on the bus unchanged. The
 receiver may hold ``m_axis_tready`` low until it sees ``m_axis_tvalid``.
 
-``m_axis_tready`` is the one input used before it is captured. It selects
-directly whether the output register loads the next beat, from the pipeline
-or the two-entry skid buffer. The lane advance is a flip-flop set from the
+``m_axis_tready`` is used before it is captured, as is ``core_rst_n``
+(section 4). It selects directly whether the output register loads the next
+beat, from the pipeline or the two-entry skid buffer. The lane advance is a flip-flop set from the
 occupancy of the output register and skid buffer, counting the beat now
 leaving the pipeline and no beat leaving the port. It stops the pipeline
 before the three places can overflow and keeps the pipeline moving while the
@@ -115,25 +115,36 @@ are listed below.
 ========
 
 ``core_rst_n`` is sampled by a pin register and distributed by a trunk
-register and one leaf register for each unit. The port handshakes follow the
-trunk, one cycle ahead of the leaves. The table below gives the behaviour for
-a pulse in which ``core_rst_n`` is first sampled low at edge k and last
-sampled low at edge k + w - 1.
+register and one leaf register for each unit. The ``s_axis_tready`` and
+``m_axis_tvalid`` flip-flops take the pin directly as well as the pin
+register, the trunk and the stream control leaf, so both handshakes drop at
+the first edge at which ``core_rst_n`` is sampled low and stay low until
+every leaf has left reset. This holds for every pulse width from one cycle,
+and there is no minimum pulse. Like ``m_axis_tready``, ``core_rst_n`` is
+therefore used before it is captured.
+
+The table below gives the behaviour for a pulse in which ``core_rst_n`` is
+first sampled low at edge k and last sampled low at edge k + w - 1, with
+w >= 1. Each row gives what is seen at the edges listed.
 
 =========================  ==========================================================
 Edge                       Behaviour
 =========================  ==========================================================
-k + 1                      last edge at which a beat can be accepted before reset
-after k + 2                ``s_axis_tready`` and ``m_axis_tvalid`` are low
+k                          last edge at which a beat can be accepted or can leave
+k + 1 to k + w + 3         ``s_axis_tready`` and ``m_axis_tvalid`` are low
 k + 3 to k + w + 2         every unit is in reset and all beats in flight are discarded
-after k + w + 3            ``s_axis_tready`` may rise; the block is in bypass
+from k + 4                 ``m_axis_tuser`` and ``m_axis_tlast`` are low until the
+                           first beat after reset
+from k + w + 4             ``s_axis_tready`` may be high and the block is in bypass
 =========================  ==========================================================
 
-The shortest pulse is 4 cycles (w = 4). A pulse of 1 or 2 cycles resets
-every unit, but a beat offered in the first cycle after it may be accepted
-before the leaves assert and is then discarded. After every reset, output beats come
-only from beats accepted after the reset, and the first beat offered after
-reset is accepted as soon as ``s_axis_tready`` rises.
+A beat offered in the first cycle after the pulse is held off until
+``s_axis_tready`` rises, and is accepted at edge k + w + 4 at the earliest.
+After every reset, output beats come only from beats accepted after the
+reset. The start-of-frame and last flags of the output register are reset
+by the stream control leaf, so no control output is unknown after reset.
+``m_axis_tdata`` is not reset and has no meaning while ``m_axis_tvalid`` is
+low.
 
 5. Scan
 =======

@@ -15,7 +15,8 @@ of a TV processor, between the EOTF stage and panel processing. It accepts two
 pixels of 16-bit linear RGB per cycle on AXI4-Stream and returns two
 tone-mapped pixels per cycle in the same format. The block is one flat ASAP7
 hard macro named ``taupo_dtm``, clocked by ``core_clk`` at 1.125 GHz
-(889 ps). It holds about 50,000 standard cells and seven SRAM macros.
+(889 ps). At ``NUM_WINDOWS = 2`` it holds about 83,000 standard cells and
+five SRAM macros (section 13.1).
 
 Input codes are linear light with code 65535 at 10,000 cd/m2. Output codes
 are linear light relative to the panel peak, so that code 65535 is the
@@ -524,18 +525,23 @@ The reset tree has a pin register, a trunk register and one leaf register
 for each unit (stream control, packet decoder, curve builder and pixel
 pipe), so a unit enters reset three edges after ``core_rst_n`` is first
 sampled low and leaves it three edges after it is first sampled high. The
-trunk also drives the port handshakes one cycle ahead of the leaves. The
-shortest reset pulse is the tree depth behind the pin register plus two,
-4 cycles. A pulse of 1 or 2 cycles still resets every unit, but a beat
-offered right after it may be accepted before the leaves assert and is then
-discarded. The port behaviour during and after reset is given in the
-interface description.
+``s_axis_tready`` and ``m_axis_tvalid`` flip-flops are cleared by the pin
+itself, by the pin register, by the trunk and by the stream control leaf.
+Both handshakes are therefore low from the first edge at which
+``core_rst_n`` is sampled low until every leaf has left reset, and no beat
+is accepted while any unit behind the port is in reset. A pulse of one cycle
+resets every unit, and there is no minimum pulse width. ``core_rst_n``
+reaches these two flip-flops, placed at the west and east pins, before it is
+registered, so the path from the south pin to them is timed with the input
+delay of the south inputs. The port behaviour during and after reset is
+given in section 4 of the Taupo-DTM Interface Description.
 
 A reset clears the valid bits of the pipeline, the output skid buffer, the frame
 and line counters, the bank select, the packet decoder, the builder's
-sequencer and its parameter-valid flag. The block therefore returns to
-bypass, the curve tables are treated as empty, and the frame height is 0.
-Table contents and data registers are not reset.
+sequencer and its parameter-valid flag, and the start-of-frame and last flags
+of the output register. The block therefore returns to bypass, the curve
+tables are treated as empty, the frame height is 0, and no control output is
+unknown after reset. Table contents and data registers are not reset.
 
 10. Pipeline and latency
 ========================
@@ -631,6 +637,32 @@ Threshold voltage mix      SLVT at most 28% of cells, RVT at least 30%
 Outline                    rectangle near 1.6:1, long side west to east, 56% starting utilization
 =========================  ===============================================================
 
+13.1 Size
+---------
+
+The block was first planned at about 50,000 standard cells and seven SRAMs,
+from an estimate of 6,000 um2 of logic and three windows. The first
+synthesis (run 01) gave the counts below, with no function cut or added.
+
+=============  ===========  ===========  ==========  ======================
+NUM_WINDOWS    All cells    Flip-flops   SRAMs       Logic area (um2)
+=============  ===========  ===========  ==========  ======================
+3              107,554      11,078       7           13,919
+2              82,583       8,316        5           10,692
+=============  ===========  ===========  ==========  ======================
+
+Most of the logic is in the carry-save trees of the multipliers and in the
+window accumulators. Each lane holds eight two-stage multipliers of 6 x 3 to
+23 x 16 bits (interpolation, blend, gain, saturation and three channel
+products), and the window weighting holds 56-bit forward-difference
+accumulators for each elliptical window and lane. The curve builder adds
+three Bernstein multipliers and the ellipse solver. ``NUM_WINDOWS`` is
+therefore 2, which keeps the throughput, and the planned size is the
+measured one: about 83,000 synthesized cells and five SRAMs (83,196 cells
+after the change of commit 25f2e55). The cells limit of 100,000 stays. The
+outline follows from the synthesized area at 56% starting utilization
+(section 14).
+
 14. RTL freeze
 ==============
 
@@ -651,6 +683,20 @@ Changes after the freeze:
   passed unchanged on the new RTL. Synthesis then gave 83,196 cells and
   10,624.7 um2 of cells; the outline stays the frozen one (56.08% starting
   utilization), held by the flow setting ``CORE_SIZE``.
+- The ellipse solver's step count for the multiplier is a register loaded
+  beside the program word, from the same program entry. Synthesis had built
+  that register at the program ROM's output (``y_iterations``) where the
+  RTL had only logic, and the sign-off RTL check of runs 07 and 08 left
+  ``iterations_left[3:0]`` unproved behind it. The RTL now holds the same
+  registers as the netlist. Function is unchanged.
+- Reset. A beat offered in the first cycle after a reset pulse of 1 or 2
+  cycles was accepted and then discarded (review finding P1). The pin's
+  value now drops ``s_axis_tready`` and ``m_axis_tvalid`` at the first edge
+  at which it is sampled low, whatever the width of the pulse, and the
+  shortest pulse of 4 cycles is no longer a rule (section 9).
+- The start-of-frame and last flags of the output register are reset, so
+  that ``m_axis_tuser`` and ``m_axis_tlast`` are known from reset on
+  (review finding P2). The data bits are not reset.
 
 ==============================  ============================================
 Figure                          Value

@@ -144,6 +144,27 @@ module dtm_ellipse_solver #(
     end
   endfunction
 
+  // Multiplier steps of each y operand, two bits a step. The count is kept
+  // in a register beside the code word, loaded from the same program word,
+  // which is the register that synthesis builds at the program ROM's output
+  // anyway; written so, the RTL and the netlist hold the same registers.
+  function [3:0] iterations_of;
+    input [3:0] y;
+    begin
+      case (y)
+        Y_MAJOR     : iterations_of = 4'd7;
+        Y_MINOR     : iterations_of = 4'd7;
+        Y_EXTERNAL  : iterations_of = 4'd7;
+        Y_INV_MAJOR : iterations_of = 4'd13;
+        Y_INV_MINOR : iterations_of = 4'd13;
+        Y_DX0       : iterations_of = 4'd7;
+        Y_DX1       : iterations_of = 4'd7;
+        Y_DY0       : iterations_of = 4'd7;
+        default     : iterations_of = 4'd8;
+      endcase
+    end
+  endfunction
+
   reg  [5:0]  pass;
   reg  [16:0] code;
 
@@ -273,20 +294,6 @@ module dtm_ellipse_solver #(
     endcase
   end
 
-  always @(*) begin
-    case (code_y)
-      Y_MAJOR     : y_iterations = 4'd7;
-      Y_MINOR     : y_iterations = 4'd7;
-      Y_EXTERNAL  : y_iterations = 4'd7;
-      Y_INV_MAJOR : y_iterations = 4'd13;
-      Y_INV_MINOR : y_iterations = 4'd13;
-      Y_DX0       : y_iterations = 4'd7;
-      Y_DX1       : y_iterations = 4'd7;
-      Y_DY0       : y_iterations = 4'd7;
-      default     : y_iterations = 4'd8;
-    endcase
-  end
-
   // ==== Booth digit and carry-save add ====
 
   wire        digit_one;
@@ -405,12 +412,20 @@ module dtm_ellipse_solver #(
     end
   end
 
+  wire [16:0] first_word;
+  wire [16:0] next_word;
+
+  assign first_word = program_word(6'd0);
+  assign next_word  = program_word(pass + 6'd1);
+
   always @(posedge clk) begin
     if (start) begin
-      code <= program_word(6'd0);
+      code         <= first_word;
+      y_iterations <= iterations_of(first_word[8:5]);
     end
     else if (advance) begin
-      code <= program_word(pass + 6'd1);
+      code         <= next_word;
+      y_iterations <= iterations_of(next_word[8:5]);
     end
   end
 

@@ -6,6 +6,7 @@
 module dtm_reset_tree (
   input  wire clk,
   input  wire reset_n,
+  output wire reset_seen,
   output reg  reset_early,
   output reg  stream_reset,
   output reg  decoder_reset,
@@ -14,6 +15,11 @@ module dtm_reset_tree (
 );
 
   reg reset_pin;
+
+  // High from the first edge at which the pin is sampled low until the trunk
+  // takes over, so that the port handshakes drop at that edge whatever the
+  // width of the pulse.
+  assign reset_seen = !reset_n | reset_pin;
 
   // ==== Pin register and trunk ====
 

@@ -6,6 +6,7 @@
 module dtm_stream_control (
   input  wire        clk,
   input  wire        rst,
+  input  wire        reset_seen,
   input  wire        reset_early,
   input  wire        scan_en,
 
@@ -116,10 +117,13 @@ module dtm_stream_control (
   assign input_stuck = !advance_next
                      & (accept ? !s_axis_tuser[1] : (input_valid & !take));
 
-  // Ready drops with the trunk a cycle ahead of the leaves and rises only
-  // after this unit's own leaf has fallen.
+  // Ready drops at the first edge at which the pin is sampled low, whatever
+  // the width of the pulse, stays low while the pin register, the trunk or
+  // this unit's leaf is high, and rises only after the leaf has fallen. All
+  // leaves are one register behind the trunk, so none is in reset then.
   always @(posedge clk) begin
-    s_axis_tready <= !reset_early
+    s_axis_tready <= !reset_seen
+                   & !reset_early
                    & !rst
                    & !packet_end
                    & !pending
@@ -230,9 +234,15 @@ module dtm_stream_control (
     .gated_clk   (output_skid_clk_1)
   );
 
-  // Output register, oldest beat first
+  // Output register, oldest beat first. Its start-of-frame and last flags
+  // are reset (the gate's enable holds rst), so that no control output is
+  // unknown after reset; the data are not.
   always @(posedge output_clk) begin
     output_beat <= skid_empty ? pipe_out_beat : skid_head;
+    if (rst) begin
+      output_beat[SOF]         <= 1'b0;
+      output_beat[OUTPUT_LAST] <= 1'b0;
+    end
   end
 
   // Skid entries
@@ -245,7 +255,7 @@ module dtm_stream_control (
   end
 
   always @(posedge clk) begin
-    if (rst | reset_early) begin
+    if (rst | reset_early | reset_seen) begin
       m_axis_tvalid <= 1'b0;
     end
     else if (output_load) begin

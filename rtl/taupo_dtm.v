@@ -35,6 +35,7 @@ module taupo_dtm #(
 
   // ==== Reset tree ====
 
+  wire reset_seen;
   wire reset_early;
   wire stream_reset;
   wire decoder_reset;
@@ -44,6 +45,7 @@ module taupo_dtm #(
   dtm_reset_tree u_reset (
     .clk           (core_clk),
     .reset_n       (core_rst_n),
+    .reset_seen    (reset_seen),
     .reset_early   (reset_early),
     .stream_reset  (stream_reset),
     .decoder_reset (decoder_reset),
@@ -80,6 +82,7 @@ module taupo_dtm #(
   dtm_stream_control u_stream (
     .clk            (core_clk),
     .rst            (stream_reset),
+    .reset_seen     (reset_seen),
     .reset_early    (reset_early),
     .scan_en        (scan_en),
     .s_axis_tvalid  (s_axis_tvalid),

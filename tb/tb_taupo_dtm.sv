@@ -15,7 +15,7 @@ module tb_taupo_dtm;
 
   localparam int     LATENCY_MAX  = 24;
   localparam int     REBUILD_MAX  = 20000;
-  localparam longint RESET_PORTS  = 3;
+  localparam longint RESET_PORTS  = 1;
   localparam longint RESET_HOLD   = 4;
   localparam longint RESET_SETTLE = 8;
   localparam longint READY_QUIET  = 32;
@@ -515,8 +515,8 @@ module tb_taupo_dtm;
     now   = cycle;
     cycle = cycle + 1;
 
-    // Reset as the design samples it: the ports show reset from RESET_PORTS
-    // edges after the first low sample to RESET_HOLD edges after the last.
+    // Reset as the design samples it: the ports show reset from the edge
+    // after the first low sample to RESET_HOLD edges after the last.
     if (!core_rst_n) begin
       if (!reset_sampled) begin
         switch_pending = 1'b1;

@@ -36,14 +36,16 @@ scan-shift-fault: $(GATE_DB) $(GATE_CHAINS)
 
 # ==== Reset ====
 
+# A 1-cycle pulse from an unknown start. A longer pulse holds the same
+# leaves in reset for longer and clears nothing more.
 reset-x: $(GATE_DB)
-	python3 tests/reset_x.py $(GATE_SOURCE) --out $(GATESIM)/reset_x
+	python3 tests/reset_x.py $(GATE_SOURCE) --out $(GATESIM)/reset_x --reset-cycles 1
 
 # The same bench with core_rst_n never asserted must leave a handshake X.
 reset-x-fault: $(GATE_DB)
 	mkdir -p $(GATESIM)
 	status=0; \
-	python3 tests/reset_x.py $(GATE_SOURCE) --out $(GATESIM)/reset_x_fault --no-reset \
+	python3 tests/reset_x.py $(GATE_SOURCE) --out $(GATESIM)/reset_x_fault --reset-cycles 1 --no-reset \
 	  | tee $(GATESIM)/reset_x_fault.log || status=$$?; \
 	test $$status -eq 1 && \
 	grep -q "^FAIL  \(s_axis_tready\|m_axis_tvalid\)" $(GATESIM)/reset_x_fault.log && \

@@ -17,15 +17,17 @@ sys.path.insert(0, str(Path(__file__).resolve().parent / "gatesim"))
 
 from gate_netlist import CheckError, add_common_arguments, prepare, read_instances, simulate
 
-# The handshakes must be known at every edge once reset is released. The
-# beat on m_axis, flags included, means something only while m_axis_tvalid is
-# high, and the RTL leaves the pipe's flags unreset, so tuser and tlast stay X
-# until the first beat. They are checked only on edges with tvalid high.
-# scan_out has no function while scan_en is low and is not checked.
-CONTROL_OUTPUTS = ("s_axis_tready", "m_axis_tvalid")
-QUALIFIED_OUTPUTS = ("m_axis_tuser", "m_axis_tlast", "m_axis_tdata")
+# The handshakes must be known from the edge at which the pin is first
+# sampled high, and the output flags from the edge at which the last leaf
+# leaves reset, two edges later (pin register and trunk). The data are
+# checked only on edges with tvalid high. scan_out has no function while
+# scan_en is low and is not checked.
+HANDSHAKES = ("s_axis_tready", "m_axis_tvalid")
+FLAGS = ("m_axis_tuser", "m_axis_tlast")
+CONTROL_OUTPUTS = HANDSHAKES + FLAGS
+QUALIFIED_OUTPUTS = ("m_axis_tdata",)
 QUALIFIER = "m_axis_tvalid"
-SHORTEST_PULSE = 4
+TREE_EDGES = 2
 
 
 # ==== Bench ====
@@ -134,7 +136,7 @@ def known_from(values):
 def main():
     parser = argparse.ArgumentParser(description="Check that control outputs are known after reset")
     add_common_arguments(parser)
-    parser.add_argument("--reset-cycles", type=int, default=8, help="edges with core_rst_n low")
+    parser.add_argument("--reset-cycles", type=int, default=1, help="edges with core_rst_n low")
     parser.add_argument("--run-cycles", type=int, default=32, help="edges after the release")
     parser.add_argument("--no-reset", action="store_true", help="hold core_rst_n high throughout")
     args = parser.parse_args()
@@ -142,10 +144,10 @@ def main():
     started = time.monotonic()
 
     try:
-        if args.reset_cycles < SHORTEST_PULSE:
-            raise CheckError(f"a reset of {args.reset_cycles} cycles is below the {SHORTEST_PULSE}-cycle minimum")
-        if args.run_cycles < 1:
-            raise CheckError("at least one cycle must follow the reset")
+        if args.reset_cycles < 1:
+            raise CheckError("the reset pulse must be at least one cycle wide")
+        if args.run_cycles <= TREE_EDGES:
+            raise CheckError(f"more than {TREE_EDGES} cycles must follow the reset")
         netlist, cells, _, prepare_seconds = prepare(args, work)
         instances = len(read_instances(netlist.read_text()))
         cycles = args.reset_cycles + args.run_cycles
@@ -164,13 +166,20 @@ def main():
         stimulus = "core_rst_n held high throughout"
     else:
         stimulus = f"core_rst_n low for edges 0 to {args.reset_cycles - 1}"
-    print(f"{stimulus}, checked from edge {args.reset_cycles} to {cycles - 1}")
-    checked = range(args.reset_cycles, cycles)
-    qualified = [edge for edge in checked if samples[QUALIFIER][edge] == "1"]
+    released = range(args.reset_cycles, cycles)
+    settled = range(args.reset_cycles + TREE_EDGES, cycles)
+    print(f"{stimulus}, handshakes checked from edge {released.start}, flags from edge "
+          f"{settled.start}, both to {cycles - 1}")
+    qualified = [edge for edge in released if samples[QUALIFIER][edge] == "1"]
     records = []
     for port in CONTROL_OUTPUTS + QUALIFIED_OUTPUTS:
         values = samples[port]
-        edges = qualified if port in QUALIFIED_OUTPUTS else checked
+        if port in QUALIFIED_OUTPUTS:
+            edges = qualified
+        elif port in FLAGS:
+            edges = list(settled)
+        else:
+            edges = list(released)
         unknown = [edge for edge in edges if not known(values[edge])]
         record = {
             "port": port,
@@ -190,7 +199,7 @@ def main():
         elif port in QUALIFIED_OUTPUTS:
             detail = f"known on {len(edges)} edges with {QUALIFIER} high"
         else:
-            detail = f"known from edge {record['known_from_edge']}"
+            detail = f"known on {len(edges)} edges, from edge {record['known_from_edge']}"
         print(f"{record['status'].upper():<5} {port:<14} {detail:<38} {record.get('values', '')}".rstrip())
 
     status = "fail" if any(record["status"] == "fail" for record in records) else "pass"
