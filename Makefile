@@ -8,7 +8,7 @@ SHELL       := /bin/bash
 .DELETE_ON_ERROR:
 .SUFFIXES:
 
-.PHONY: all synth floorplan place report cts grt route eco final check-floorplan check-floorplan-fault vt-mix vt-mix-fault clean-flow FORCE
+.PHONY: all synth floorplan place report cts grt route eco final recover check-floorplan check-floorplan-fault vt-mix vt-mix-fault clean-flow FORCE
 all: place
 
 # ==== Paths ====
@@ -114,8 +114,10 @@ $(eval $(call stamp,cts,$(RESULTS)/3_4_detail_place.odb flow/scripts/cts.tcl flo
 $(eval $(call stamp,grt,$(RESULTS)/4_1_cts.odb flow/scripts/global_route.tcl flow/scripts/clock_tree.tcl $(TCL) $(SDC),$(ROUTE_SETTINGS)))
 $(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb flow/scripts/detail_route.tcl $(TCL),$(ROUTE_SETTINGS)))
 $(eval $(call stamp,eco,$(RESULTS)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/clock_tree.tcl $(TCL) $(SDC),$(ROUTE_SETTINGS) $(ECO_REPAIR)))
-$(eval $(call stamp,final,$(RESULTS)/5_3_eco.odb flow/scripts/final.tcl flow/scripts/vt_mix.tcl $(TCL) $(SDC),$(ROUTE_SETTINGS) $(VT_RECOVER_SLACK)))
+$(eval $(call stamp,final,$(RESULTS)/5_3_eco.odb flow/scripts/final.tcl flow/scripts/vt_mix.tcl $(TCL) $(SDC),$(ROUTE_SETTINGS)))
 $(eval $(call stamp,gds,$(RESULTS)/6_final.def,$(ASAP7_USE_VT)))
+$(eval $(call stamp,recover,$(RESULTS)/6_final.def flow/scripts/recover.tcl flow/scripts/vt_mix.tcl flow/scripts/parasitics.tcl $(TCL) $(SDC),$(ROUTE_SETTINGS) $(VT_RECOVER_SLACK)))
+$(eval $(call stamp,gds_recovered,$(RESULTS)/7_recovered.def,$(ASAP7_USE_VT)))
 $(eval $(call stamp,report,$(RESULTS)/3_4_detail_place.odb flow/scripts/report.tcl flow/scripts/vt_mix.tcl $(TCL) constraints/func.sdc,$(ASAP7_USE_VT)))
 
 # ==== Stages ====
@@ -170,6 +172,7 @@ grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_2_route.odb
 eco: $(RESULTS)/5_3_eco.odb
 final: $(RESULTS)/6_final.gds
+recover: $(RESULTS)/7_recovered.gds
 
 $(RESULTS)/5_1_grt.odb: $(BUILD)/stamps/grt.hash
 	$(OPENROAD) -log $(LOGS)/5_1_grt.log flow/scripts/global_route.tcl
@@ -185,6 +188,14 @@ $(RESULTS)/6_final.odb $(RESULTS)/6_final.v: $(RESULTS)/6_final.def
 $(RESULTS)/6_final.def: $(BUILD)/stamps/final.hash
 	$(OPENROAD) -log $(LOGS)/6_final.log flow/scripts/final.tcl
 
+# ==== Leakage recovery ====
+
+# A threshold swap on the base block: no cell moves and no wire changes.
+$(RESULTS)/7_recovered.odb $(RESULTS)/7_recovered.v: $(RESULTS)/7_recovered.def
+
+$(RESULTS)/7_recovered.def: $(BUILD)/stamps/recover.hash
+	$(OPENROAD) -log $(LOGS)/7_recovered.log flow/scripts/recover.tcl
+
 # ==== GDS ====
 
 # The cells of every flavour are merged into the DEF. The SRAMs have no
@@ -195,15 +206,22 @@ CELL_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
                $(foreach vt,$(subst VT,,$(ASAP7_USE_VT)),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(ADDITIONAL_LEFS)
 
-$(RESULTS)/6_final.gds: $(BUILD)/stamps/gds.hash
+define stream_gds
 	mkdir -p $(BUILD)/objects
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(KLAYOUT_TECH) \
 	  --lef-files $(CELL_LEFS) --reference-dir $(RESULTS)
 	GDS_ALLOW_EMPTY='fakeram7_.*' klayout -zz -rd design_name=$(DESIGN_NAME) \
-	  -rd in_def=$(RESULTS)/6_final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
-	  -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/6_gds.log
+	  -rd in_def=$(1) -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$(2) -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(3)
+endef
+
+$(RESULTS)/6_final.gds: $(BUILD)/stamps/gds.hash
+	$(call stream_gds,$(RESULTS)/6_final.def,$@,$(LOGS)/6_gds.log)
+
+$(RESULTS)/7_recovered.gds: $(BUILD)/stamps/gds_recovered.hash
+	$(call stream_gds,$(RESULTS)/7_recovered.def,$@,$(LOGS)/7_gds.log)
 
 $(REPORTS)/report.done: $(BUILD)/stamps/report.hash
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $(LOGS)/4_report.log flow/scripts/report.tcl
@@ -223,20 +241,32 @@ vt-mix-fault: $(RESULTS)/3_4_detail_place.odb
 	  echo "vt_mix refused the all-SLVT block"; \
 	fi
 
-check-floorplan: $(RESULTS)/3_4_detail_place.odb
-	$(CHECK) --build $(BUILD)
+# The placed block, or in CI the block after scan stitching.
+PLACED_DB ?= 3_4_detail_place.odb
 
-# A copy of the placed block gets a curve table turned by 90 degrees and the
-# metadata SRAM lowered off the north edge, and the check must refuse both.
-check-floorplan-fault: $(RESULTS)/3_4_detail_place.odb
+check-floorplan: $(RESULTS)/$(PLACED_DB)
+	$(CHECK) --build $(BUILD) --placed $(PLACED_DB)
+
+# A copy of the placed block gets a curve table turned by 90 degrees, the
+# metadata SRAM lowered off the north edge, scan chain 1 left open at
+# position 500, chain 3 stitched in name order, a flop of chain 6 moved into
+# chain 7 and scan_out[5] moved to the north edge. The check must refuse
+# each, and the stitch length of the six chains still traced and in
+# placement order must pass.
+check-floorplan-fault: $(RESULTS)/$(PLACED_DB)
 	rm -rf $(BUILD)/fault && mkdir -p $(BUILD)/fault/results $(BUILD)/fault/reports
-	cp $(RESULTS)/2_3_scan.odb $(RESULTS)/3_4_detail_place.odb $(BUILD)/fault/results/
+	cp $(RESULTS)/2_3_scan.odb $(RESULTS)/$(PLACED_DB) $(BUILD)/fault/results/
 	cp $(REPORTS)/floorplan.json $(BUILD)/fault/reports/
-	$(CHECK) --build $(BUILD)/fault --plant-fault
-	status=0; $(CHECK) --build $(BUILD)/fault > $(BUILD)/fault/check.log || status=$$?; \
+	$(CHECK) --build $(BUILD)/fault --placed $(PLACED_DB) --plant-fault
+	status=0; $(CHECK) --build $(BUILD)/fault --placed $(PLACED_DB) > $(BUILD)/fault/check.log || status=$$?; \
 	grep "^FAIL" $(BUILD)/fault/check.log; \
 	grep -q "^FAIL  .* orientation  R90" $(BUILD)/fault/check.log && \
 	grep -q "^FAIL  .*u_meta_ram.* against the north edge" $(BUILD)/fault/check.log && \
+	grep -q "^FAIL  scan chain 1 from scan_in\[1\]" $(BUILD)/fault/check.log && \
+	grep -q "^FAIL  scan chain 3 stitch length" $(BUILD)/fault/check.log && \
+	grep -q "^FAIL  scan chain lengths within one flop" $(BUILD)/fault/check.log && \
+	grep -q "^FAIL  scan chain 5 pins on the south edge" $(BUILD)/fault/check.log && \
+	test $$(grep -c "^PASS  scan chain . stitch length" $(BUILD)/fault/check.log) -eq 6 && \
 	test $$status -eq 1 && echo "check-floorplan refused the planted faults"
 
 clean-flow:
@@ -246,45 +276,60 @@ clean-flow:
 
 CHECKS = $(BUILD)/checks
 
+GATE_DB = $(RESULTS)/7_recovered.odb
 include tests/gate_sim.mk
+include flow/views.mk
 
-# The Vt mix, after leakage recovery.
-vt-mix-final: $(RESULTS)/6_final.gds
-	VT_DB=$(RESULTS)/6_final.odb $(OPENROAD) flow/scripts/vt_mix.tcl
+# Own checks read the recovered block, which is the one delivered; the leakage
+# check compares it with the base block.
+RECOVERED = $(RESULTS)/7_recovered
 
-# Leakage at TT before and after the recovery, which must lower it.
-leakage: $(RESULTS)/6_final.gds
+vt-mix-final: $(RECOVERED).gds
+	VT_DB=$(RECOVERED).odb $(OPENROAD) flow/scripts/vt_mix.tcl
+
+# Leakage at TT of the base and the recovered block, standard cells and SRAMs
+# apart; the recovery must lower the standard cells' share.
+leakage: $(RECOVERED).gds
 	mkdir -p $(CHECKS)
-	LEAKAGE_DB=$(RESULTS)/5_3_eco.odb LEAKAGE_RECORD=$(CHECKS)/leakage_eco.json $(OPENROAD) flow/scripts/leakage.tcl
-	LEAKAGE_DB=$(RESULTS)/6_final.odb LEAKAGE_RECORD=$(CHECKS)/leakage_final.json $(OPENROAD) flow/scripts/leakage.tcl
-	python3 -c 'import json,sys; before, after = (json.load(open(f))["leakage_tt_mw"] for f in sys.argv[1:]); \
-	  print(f"Leakage at TT: {before:.4f} mW before recovery, {after:.4f} mW after ({100 * (1 - after / before):.1f}% less)"); \
-	  sys.exit(after >= before)' $(CHECKS)/leakage_eco.json $(CHECKS)/leakage_final.json
+	LEAKAGE_DB=$(RESULTS)/6_final.odb LEAKAGE_RECORD=$(CHECKS)/leakage_base.json $(OPENROAD) flow/scripts/leakage.tcl
+	LEAKAGE_DB=$(RECOVERED).odb LEAKAGE_RECORD=$(CHECKS)/leakage_recovered.json $(OPENROAD) flow/scripts/leakage.tcl
+	python3 -c 'import json,sys; before, after = (json.load(open(f)) for f in sys.argv[1:]); \
+	  b, a = before["leakage_tt_cells_mw"], after["leakage_tt_cells_mw"]; \
+	  print(f"Leakage at TT, standard cells: {b:.4f} mW base, {a:.4f} mW recovered ({100 * (1 - a / b):.1f}% less)"); \
+	  print(f"Leakage at TT, SRAMs (typical view, estimate): {before[\"leakage_tt_SRAM_mw\"]:.4f} mW base, {after[\"leakage_tt_SRAM_mw\"]:.4f} mW recovered"); \
+	  sys.exit(a >= b)' $(CHECKS)/leakage_base.json $(CHECKS)/leakage_recovered.json
 
-# Skew and insertion delay at the registers and SRAM clock pins, with the
-# limits of the physical plan.
-CLOCK_SKEW_LIMIT ?= 60
-CLOCK_SRAM_LIMIT ?= 40
-export CLOCK_SKEW_LIMIT CLOCK_SRAM_LIMIT
+# Skew, insertion delay and clock net transitions at each corner, with the
+# limits of the physical plan. Transitions are judged at SS and TT.
+CLOCK_SKEW_LIMIT    ?= 60
+CLOCK_SRAM_LIMIT    ?= 40
+CLOCK_SLEW_LIMIT_SS ?= 90
+CLOCK_SLEW_LIMIT_TT ?= 60
+export CLOCK_SKEW_LIMIT CLOCK_SRAM_LIMIT CLOCK_SLEW_LIMIT_SS CLOCK_SLEW_LIMIT_TT
 
-clock-report: $(RESULTS)/6_final.gds
+clock-report: $(RECOVERED).gds
 	mkdir -p $(CHECKS)
-	status=0; for corner in slow fast; do \
-	  CLOCK_CORNER=$$corner CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_RECORD=$(CHECKS)/clock_$$corner.json \
+	status=0; for corner in slow typical fast; do \
+	  CLOCK_CORNER=$$corner CLOCK_DB=$(RECOVERED).odb CLOCK_RECORD=$(CHECKS)/clock_$$corner.json \
 	    $(OPENROAD) flow/scripts/clock_report.tcl || status=1; \
 	done; exit $$status
 
-# A weak driver on the metadata SRAM's clock, which the report must refuse.
-clock-report-fault: $(RESULTS)/6_final.gds
+# A weak driver on the metadata SRAM's clock, and an ungated leaf buffer fed
+# straight from the port across the die, each of which the report must refuse.
+clock-report-fault: $(RECOVERED).gds
 	mkdir -p $(CHECKS)
-	if CLOCK_PLANT=1 CLOCK_CORNER=slow CLOCK_DB=$(RESULTS)/6_final.odb CLOCK_RECORD=$(CHECKS)/clock_fault.json \
+	if CLOCK_PLANT=sram CLOCK_CORNER=slow CLOCK_DB=$(RECOVERED).odb CLOCK_RECORD=$(CHECKS)/clock_fault_sram.json \
 	    $(OPENROAD) flow/scripts/clock_report.tcl; then \
 	  echo "clock_report passed a late SRAM clock"; exit 1; \
-	else \
-	  echo "clock_report refused the late SRAM clock"; \
 	fi
+	status=0; CLOCK_PLANT=leaf CLOCK_ESTIMATE=1 CLOCK_CORNER=slow CLOCK_DB=$(RECOVERED).odb \
+	  CLOCK_RECORD=$(CHECKS)/clock_fault_leaf.json $(OPENROAD) flow/scripts/clock_report.tcl \
+	  > $(CHECKS)/clock_fault_leaf.log 2>&1 || status=$$?; \
+	grep "^FAIL" $(CHECKS)/clock_fault_leaf.log; \
+	test $$status -ne 0 && grep -q "^FAIL  clock transition" $(CHECKS)/clock_fault_leaf.log
+	echo "clock_report refused the late SRAM clock and the unbuffered leaf"
 
-picture: $(RESULTS)/6_final.gds
+picture: $(RECOVERED).gds
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/picture.tcl
 
 # IR feed points from the final grid; the committed copy must match.
@@ -296,23 +341,32 @@ power-sources: $(RESULTS)/6_final.gds
 
 # ==== Sign-off ====
 
-# Every own check runs, whatever the others give, and each failure must
-# stand in signoff/pending under its own name. The sign-off command runs in
-# full on the final layout beside them.
+# Both variants are signed off. The base run starts as soon as its GDS is
+# written, beside the recovery, and the hand-off views are built from the
+# recovered block. Every own check runs, whatever the others give, and each
+# failure must stand in signoff/pending under its own name.
 OWN_CHECKS = check-floorplan vt-mix-final leakage clock-report clock-report-fault power-sources \
              scan-shift scan-shift-fault reset-x reset-x-fault
-SIGNOFF_CORES ?= 12
+SIGNOFF_CORES ?= 6
+SIGNOFF_RUN    = signoff run signoff/taupo_dtm.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS)
 
 .PHONY: signoff own-checks picture vt-mix-final leakage clock-report clock-report-fault power-sources
 signoff: $(RESULTS)/6_final.gds
 	mkdir -p $(CHECKS)
+	$(SIGNOFF_RUN) -D variant=base > $(CHECKS)/signoff_base.txt 2>&1 & base=$$!; \
+	$(MAKE) --no-print-directory recover; \
 	$(MAKE) --no-print-directory own-checks > $(CHECKS)/own_checks.txt 2>&1 & own=$$!; \
-	verdict=0; signoff run signoff/taupo_dtm.toml -j $(SIGNOFF_CORES) $(SIGNOFF_ARGS) || verdict=$$?; \
+	$(MAKE) --no-print-directory views > $(CHECKS)/views.txt 2>&1 & views=$$!; \
+	recovered=0; $(SIGNOFF_RUN) -D variant=recovered || recovered=$$?; \
+	verdict=0; wait $$base || verdict=$$?; \
 	own_status=0; wait $$own || own_status=$$?; \
+	views_status=0; wait $$views || views_status=$$?; \
+	echo "Base:"; tail -n 3 $(CHECKS)/signoff_base.txt; \
 	echo "Own checks:"; grep -E "^(PASS|FAIL|      )" $(CHECKS)/own_checks.txt; \
-	exit $$(( verdict || own_status ))
+	echo "Views: exit $$views_status, see $(CHECKS)/views.txt"; \
+	exit $$(( verdict || recovered || own_status || views_status ))
 
-own-checks: $(RESULTS)/6_final.gds
+own-checks: $(RECOVERED).gds
 	mkdir -p $(CHECKS)
 	missing=0; for check in $(OWN_CHECKS); do \
 	  key=$$(echo $$check | tr - _); \
@@ -327,18 +381,4 @@ own-checks: $(RESULTS)/6_final.gds
 
 # ==== Continuous integration ====
 
-# The bench, coverage, mutants and flow through placement, then the early sign-off and
-# the floorplan check on the placed block. The full sign-off runs outside CI.
-CI_BUILD   ?= build/ci
-CI_CORES   ?= 8
-SIGNOFF     = signoff run signoff/taupo_dtm.toml -j $(CI_CORES)
-
-.PHONY: ci ci-function ci-flow
-ci: ci-function ci-flow
-
-ci-function:
-	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff/function
-
-ci-flow:
-	$(MAKE) --no-print-directory place check-floorplan check-floorplan-fault BUILD=$(CI_BUILD)/flow NUM_CORES=$(CI_CORES)
-	$(SIGNOFF) --early $(CI_BUILD)/flow/results/3_4_detail_place.odb --out $(CI_BUILD)/signoff/early
+include flow/ci.mk

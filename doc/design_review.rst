@@ -14,7 +14,8 @@ The plan was reviewed before design work by working concrete cases through
 it. The faults that could be shown with a failing case are listed below with
 the fix carried into the specification and the test or run that covers
 each. R1 to R8 come from the review of the plan. S1 to S3 come from a second
-reading of the plan and the requirements.
+reading of the plan and the requirements. P1 and P2 come from a review of
+the design as of run 08 (commit 263f83b).
 
 .. list-table::
    :header-rows: 1
@@ -128,3 +129,95 @@ reading of the plan and the requirements.
      - The builder writes only when no beat is at or ahead of the SRAM output
        stage, so the read registers hold the last beat's words first.
      - bench run ``test=stall_write``
+   * - P1
+     - A ``core_rst_n`` pulse of 1 or 2 cycles in mid-traffic, with a beat
+       offered in the first cycle after it. ``s_axis_tready`` followed the
+       trunk and was still high, so the beat was accepted and then cleared by
+       the leaves. The port reported a transfer while the logic behind it was
+       in reset, and the specification asked for a 4-cycle minimum pulse.
+     - high
+     - ``s_axis_tready`` and ``m_axis_tvalid`` are also cleared by the pin
+       itself and by the pin register, so both are low from the first edge at
+       which ``core_rst_n`` is sampled low until every leaf has left reset,
+       for every pulse width. There is no minimum pulse.
+     - bench run ``test=reset``, pulses of 1, 2, 3 and 4 cycles, each
+       followed at once by a beat. On the RTL of commit 263f83b, with that
+       commit's testbench, the run fails at the first 1-cycle pulse (mismatch
+       at beat 48 of segment 3, the start of frame lost). Run with 2-cycle
+       pulses alone it fails the same way, and with 3 or 4 cycles alone it
+       passes. The testbench now also requires both handshakes low from the
+       edge after the first low sample, which fails every run on that RTL at
+       edge 1. All runs pass on the fixed RTL.
+   * - P2
+     - After reset ``m_axis_tuser`` and ``m_axis_tlast`` were unknown until
+       the first beat left, because the output register's flags had no reset.
+       ``make reset-x`` checked them only while ``m_axis_tvalid`` was high,
+       so it passed with both flags unknown on every edge.
+     - medium
+     - The start-of-frame and last flags of the output register are reset by
+       the stream control leaf, whose clock gate already passes the clock in
+       reset. The data are not reset.
+     - ``make reset-x``, with a 1-cycle pulse and both flags checked on every
+       edge from the end of reset. In Icarus on the RTL of commit 263f83b it
+       fails with both flags unknown on all 30 checked edges, where the
+       earlier check passed with both unchecked. It passes on the
+       synthesized netlist of the fixed RTL.
+   * - P3
+     - The 26 free-running registers got two leaf nets from the tree builder
+       that each spanned the die. With leaf buffers by place on them (run 08)
+       the clock pins were within limits, but those buffers' inputs saw up to
+       about 200 ps at SS, and no check read any clock pin but the sinks'.
+       On the placed block of the current RTL the same reading showed 137 ps
+       at the tree root's input, fed straight from the clock pin, and up to
+       248 ps at a clock gate's output.
+     - medium
+     - Before the tree is built, the free-running registers are grouped by
+       place behind buffers of their own, each SRAM clock pin gets a BUFx12f,
+       each clock gate an ICGx4 with a BUFx16f at its output, and the clock
+       pin a BUFx16f. The builder reaches every one of them from the root
+       through its buffered tree and balances their branches, and late
+       branches are then moved up the balancer's delay chains. Every clock
+       net pin must meet 60 ps at TT and 90 ps at SS (Taupo-DTM Physical
+       Implementation, section 5.1).
+     - ``make clock-report``, which reads every pin of the clock network at
+       SS, TT and FF and fails above the limit, and ``make
+       clock-report-fault``, which feeds the free-running group buffer
+       farthest from the clock pin straight from the port net and must be
+       refused. Both run in ``make signoff``; the figures are in the run
+       records.
+   * - P4
+     - The floorplan check read no scan chain. Chain 3 stitched in netlist
+       name order still shifts, so the shift simulation passes it, but it
+       has 5,269 um between its pins and flops against 1,270 um in placement
+       order. An open chain or a flop moved from one chain to another showed
+       only in the shift simulation of the routed block.
+     - low
+     - The floorplan check traces each chain in the database from
+       ``scan_in[i]`` through SI and QN, and through any buffer or inverter,
+       to ``scan_out[i]``. It holds eight chains over every scan flop,
+       lengths within one flop, both scan pins on the south edge, and each
+       stitch length under 1.5 times the expected length of a path through
+       the chain's share of the core (3,049 um, Taupo-DTM Physical
+       Implementation, section 7.2).
+     - ``make check-floorplan`` (every chain at 0.42 to 0.50 of the bound)
+       and ``make check-floorplan-fault``, in CI. The fault copy has chain 1
+       open at position 500, chain 3 in name order, a flop of chain 6 moved
+       into chain 7 and ``scan_out[5]`` on the north edge, and the check
+       refuses each by its own FAIL line while the six chains still traced in
+       placement order pass their stitch length.
+   * - P5
+     - ``make ci`` ran the function checks and then the flow through repair
+       and detailed placement one after the other, and took 50 minutes with
+       ``CI_CORES=3``.
+     - low
+     - The flow in CI stops after scan stitching, which follows global
+       placement, and the floorplan check and ``signoff run --early`` read
+       that block. Repair and detailed placement run only in the full flow,
+       where the floorplan check still reads the placed block. The function
+       checks run beside the flow, with the 15 cores split between them by
+       ``CI_FUNCTION_CORES`` (5) and ``CI_FLOW_CORES`` (10), and every tool
+       gets its thread count from those two.
+     - ``.ci/run`` with an empty environment in a fresh copy of the working
+       tree, with 3 and 3 cores: 27 min 20 s, the function checks done after
+       4 min and global placement 19 min of the flow. The split of 5 and 10
+       cores was not timed.

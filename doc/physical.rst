@@ -211,43 +211,60 @@ tree with too many levels. The flip-flops stay RVT. Clock nets are routed on
 M4 to M7.
 
 The builder treats the clock gates as sinks of one tree from the port and
-builds a tree below each gate. Four corrections follow it:
+builds a tree below each gate. It treats any buffer on the clock the same
+way: it reaches the buffer from the root through its buffered tree and
+balances the buffer's branch against the others. Before the tree is built,
+the flow therefore puts buffers of its own where a sink or a long wire
+would otherwise hang on one driver:
 
-1. The metadata SRAM's clock pin shares a net with registers. It is taken off
-   before the tree is built, since the builder would put it on a macro tree
-   of its own and clock it early, and is then connected to the nearest leaf
-   of the register tree.
-2. The curve SRAMs alone sit behind their gate, so they stay on it, and the
-   builder balances that branch with the others like any gated branch.
-3. The builder gives the 26 free-running registers and the metadata SRAM
-   two leaf nets that span the die, from the west port channel and the reset
-   synchronizer to the east port channel. In run 06 their clock pins saw
-   116 ps of slew at TT against the limit of 60 ps. The sinks of those two
-   nets are therefore grouped by place (a register joins a group whose first
-   member lies within 25 um, Manhattan), and each group gets a leaf buffer
-   of its own at its centre, BUFx8 for more than six registers and BUFx6f
-   otherwise, fed from the nearer of the two old leaf nets. The metadata
-   SRAM's clock pin (25 fF) has a BUFx12f of its own: in run 07 it shared a
-   BUFx4 with one register, whose clock pin then saw 65.3 ps at TT. The
-   builder's dummy loads stay where they are. On the placed block of run 07
-   this rule gave at most 34 ps at the register clock pins and 28 ps at the
-   SRAM pin at SS in the placement estimate, where the tree builder's leaves
-   alone gave up to 186 ps.
-4. The latency balancer brings the free-running registers in late, because
-   they lie far apart on a short tree. Its delay buffers on that branch are
-   removed one at a time until the branch's latest register is within 20 ps
-   of the mean of all registers at SS. This places the port registers on the
-   free clock (``s_axis_tready`` among them) near the mean arrival, against
-   which the port budgets count.
+1. Each SRAM clock pin (25 fF, about fifty register clock pins) gets a
+   BUFx12f at the pin. Left as sinks, the metadata SRAM went on a macro tree
+   of its own and was clocked early, and each pair of curve SRAMs, 57 um
+   apart, shared one buffer with up to 137 ps at their pins at SS.
+2. Each clock gate becomes an ICGx4 with a BUFx16f beside its output. The
+   builder puts the root of a gate's branch at the centre of its registers,
+   and the ICGx1 driving that wire showed 248 ps at the lane gate's output
+   at SS.
+3. The 26 free-running registers sit at the west and east port channels and
+   at the reset synchronizer. Left on the port net they got two leaf nets
+   that each spanned the die, with 116 ps at their clock pins at TT in
+   run 06, and about 200 ps at SS at the inputs of the leaf buffers added
+   in run 07. They are grouped by place (a register joins a group whose
+   first member lies within 25 um, Manhattan), and each group gets a buffer
+   at its centre, BUFx8 for more than six registers and BUFx6f otherwise.
+4. A BUFx16f at the clock pin drives the tree. Driven from the pin, the
+   tree's root buffer at the centre of the core saw 137 ps at its input at
+   SS.
+
+After the tree, the latency balancer's delay chains leave some branches
+late, since branches that share a padded trunk take its full delay (the
+output register's gate sat behind the seven delay buffers of the east port
+registers and was clocked 80 ps after the mean). The latest sink's branch is
+moved, at the first delay buffer above it, to that buffer's input, one stage
+at a time, until every register and SRAM clock pin that has a delay buffer
+above it is within 10 ps of the mean arrival of the registers at SS. This
+also places the port registers on the free clock (``s_axis_tready`` among
+them) near the mean arrival, against which the port budgets count.
+
+Every pin of the clock network, from the port through the buffers and the
+clock gates' inputs to the register and SRAM clock pins, must meet a
+transition of 60 ps at TT, the limit at the clock pins, and 90 ps at SS. The
+SS figure is the TT limit scaled by the ratio of a clock buffer's output
+transition at SS to that at TT under the same load and input slew, which is
+1.48 to 1.50 for BUFx8 in LVT over the Liberty tables' loads.
 
 5.2 Skew and insertion delay
 ----------------------------
 
 ``flow/scripts/clock_report.tcl`` measures the arrival at every register
-clock pin and at every SRAM clock pin, one corner per session. It fails when
-the skew between registers exceeds 60 ps or an SRAM's arrival lies more than
-40 ps from the mean of the registers. A planted fault (the weakest buffer on
-the metadata SRAM's clock) must be refused. The figures of the final layout
+clock pin and at every SRAM clock pin, and the transition at every pin of
+the clock network, one corner per session (SS, TT and FF). It fails when the
+skew between registers exceeds 60 ps, when an SRAM's arrival lies more than
+40 ps from the mean of the registers, or when a clock transition exceeds the
+limit of section 5.1 at SS or TT. Two planted faults must be refused: the
+weakest buffer on the metadata SRAM's clock, and the free-running group
+buffer farthest from the clock pin fed straight from the port net, timed
+with the placement estimate because the new wire is not routed. The figures of the final layout
 are in the run records.
 
 6. Layers
@@ -260,6 +277,9 @@ the grid and the flow settings to that.
 
 7. Scan chains
 ==============
+
+7.1 Swap and stitch
+-------------------
 
 Synthesis maps every flip-flop to DFFHQNx1, with DFFHQx4 kept out because it
 has no scan twin. After the power grid, each DFFHQN is rebuilt as SDFH of the
@@ -278,6 +298,71 @@ RTL is removed, and the last flop's QN drives the port. SDFH has only QN, so
 every stage inverts the shifted data. There is one clock, so no chain needs a
 lockup latch. The order of every chain is written to
 ``results/scan_chains.txt`` for the shift simulation.
+
+7.2 Stitch length
+-----------------
+
+The stitch length of a chain is the sum of the Manhattan distances from the
+``scan_in[i]`` pin through the centres of its flops, in shift order, to the
+``scan_out[i]`` pin. Its bound follows from the core area A, the number of
+scan flops F and the number of chains C. A chain serves about a = A/C of the
+core and holds n = F/C flops. With the flops spread evenly, a path that walks
+that area in bands of height h, in alternate directions, runs the width of
+every band once, a/h in all, and moves on average h/3 across its band from
+one flop to the next, n h/3 in all. The sum is least for h = sqrt(3a/n),
+where the expected length is::
+
+   L = 2 sqrt(a n / 3) = (2 / C) sqrt(A F / 3)
+
+The chains take equal numbers of flops rather than equal areas, so a share
+over sparse logic is wider than A/C, and L grows with the square root of the
+share's area. The bound is 1.5 L, which allows for a share of twice the mean
+area (1.41 L) and for the pins at both ends. A chain in any order that
+ignores placement moves about a third of its share's width and height on
+every hop, about 48 um or 51 mm a chain, and exceeds the bound many times
+over. The figures at the current outline and flop count are given below.
+
+=========================================  ==============
+Quantity                                   Value
+=========================================  ==============
+Core area A                                23,540.8 um2
+Scan flops F                               8,426
+Chains C                                   8
+Area a chain serves, a = A/C               2,942.6 um2
+Flops a chain, n = F/C                     1,053.25
+Band height at the least length            2.90 um
+Expected length L                          2,033 um
+Bound, 1.5 L                               3,049 um
+=========================================  ==============
+
+The floorplan check traces every chain in the database from ``scan_in[i]``
+through each flop's SI pin and QN output, and through any buffer or inverter
+between them, to ``scan_out[i]``. It holds exactly eight chains covering
+every scan flop, lengths within one flop of each other, both scan pins of
+every chain on the south edge, and every chain's stitch length under the
+bound, which it computes from the database that it reads. In CI the check
+reads the block after scan stitching, and in ``make signoff`` the block
+after detailed placement. The lengths measured on both at the current RTL
+are given below, with the width of each chain's share (the x range of its
+flops, 24.3 um on average).
+
+=====  ======  ==========  ====================  =============================
+Chain  Flops   Share (um)  After stitching (um)  After detailed placement (um)
+=====  ======  ==========  ====================  =============================
+0      1,053   16.8        1,349                 1,366
+1      1,053   20.9        1,421                 1,452
+2      1,053   17.2        1,317                 1,350
+3      1,054   20.3        1,270                 1,323
+4      1,053   19.7        1,333                 1,395
+5      1,053   29.3        1,412                 1,463
+6      1,053   30.1        1,360                 1,421
+7      1,054   38.9        1,459                 1,518
+=====  ======  ==========  ====================  =============================
+
+Every chain lies at 0.42 to 0.50 of the bound, and at 0.62 to 0.75 of L.
+The flops gather in the logic they belong to, which shortens the bands
+against the even spread that L assumes. Detailed placement and the repair
+buffers add 17 to 62 um a chain.
 
 8. Threshold voltage mix
 ========================
@@ -299,25 +384,27 @@ Synthesis runs in ORFS with ``flow/config.mk``. The later stages are the
 project's own OpenROAD scripts, each saving a database, with the slow (SS)
 and fast (FF) corners loaded from the start. The stages are given below.
 
-====================  ==============================  =========================================
-Stage                 Script                          Result
-====================  ==============================  =========================================
-synthesis             ORFS ``make synth``             ``results/1_synth.v``
-floorplan             ``floorplan.tcl``               ``results/2_1_floorplan.odb``
-power grid            ``pdn.tcl``                     ``results/2_2_pdn.odb``
-scan swap             ``scan_swap.tcl``               ``results/2_3_scan.odb``
-global placement      ``global_place.tcl``            ``results/3_1_global_place.odb``
-scan stitch           ``scan_stitch.tcl``             ``results/3_2_scan_stitch.odb``
-repair                ``repair_design.tcl``           ``results/3_3_repair.odb``
-detailed placement    ``detail_place.tcl``            ``results/3_4_detail_place.odb``
-report                ``report.tcl``                  ``reports/`` and ``placed.png``
-clock tree            ``cts.tcl``                     ``results/4_1_cts.odb``
-global route          ``global_route.tcl``            ``results/5_1_grt.odb``
-detailed route        ``detail_route.tcl``            ``results/5_2_route.odb``
-ECO                   ``eco.tcl``                     ``results/5_3_eco.odb``
-final                 ``final.tcl``                   ``results/6_final.odb``, ``.def``, ``.v``
-GDS                   KLayout, ORFS ``def2stream.py``  ``results/6_final.gds``
-====================  ==============================  =========================================
+==================  ===============================  =============================================
+Stage               Script                           Result
+==================  ===============================  =============================================
+synthesis           ORFS ``make synth``              ``results/1_synth.v``
+floorplan           ``floorplan.tcl``                ``results/2_1_floorplan.odb``
+power grid          ``pdn.tcl``                      ``results/2_2_pdn.odb``
+scan swap           ``scan_swap.tcl``                ``results/2_3_scan.odb``
+global placement    ``global_place.tcl``             ``results/3_1_global_place.odb``
+scan stitch         ``scan_stitch.tcl``              ``results/3_2_scan_stitch.odb``
+repair              ``repair_design.tcl``            ``results/3_3_repair.odb``
+detailed placement  ``detail_place.tcl``             ``results/3_4_detail_place.odb``
+report              ``report.tcl``                   ``reports/`` and ``placed.png``
+clock tree          ``cts.tcl``                      ``results/4_1_cts.odb``
+global route        ``global_route.tcl``             ``results/5_1_grt.odb``
+detailed route      ``detail_route.tcl``             ``results/5_2_route.odb``
+ECO                 ``eco.tcl``                      ``results/5_3_eco.odb``
+final               ``final.tcl``                    ``results/6_final.odb``, ``.def``, ``.v``
+GDS                 KLayout, ORFS ``def2stream.py``  ``results/6_final.gds``
+leakage recovery    ``recover.tcl``                  ``results/7_recovered.odb``, ``.def``, ``.v``
+GDS                 KLayout, ORFS ``def2stream.py``  ``results/7_recovered.gds``
+==================  ===============================  =============================================
 
 Placement and repair read ``constraints/flow.sdc``, which is the functional
 mode with ``scan_en`` free, so that the scan paths and the ``scan_en``
@@ -361,33 +448,61 @@ violations in its first iteration, run 05), so an ECO costs a full detailed
 route. With nothing to repair the block passes unchanged. ``ECO_REPAIR=0``
 passes it through in any case, with its timing reported.
 
-The final stage recovers leakage on the routed block. SLVT and LVT cells off
-the clock network are tried in RVT in batches, the cells with the most
-setup slack at SS first, and each cell whose own pins fall below 20 ps of
-setup slack goes back to its flavour. The flavours share one footprint, so
-the routing stands. The drivers of scan enable pins that end within 10% of
-their slew limit then move to SLVT. The stage fills the rows with decaps and
-fillers of each flavour and writes the database, DEF and netlist. The GDS
-merges the cell layouts of the three flavours into the DEF. The SRAMs have
-no layout in the platform and stay empty cells.
+The final stage fills the rows with decaps and fillers of each flavour and
+writes the base block's database, DEF and netlist. The GDS merges the cell
+layouts of the three flavours into the DEF. The SRAMs have no layout in the
+platform and stay empty cells.
+
+10.1 Leakage recovery
+---------------------
+
+Leakage is recovered by an ECO on the base block (``recover.tcl``), which
+is signed off as a variant of its own. Cells off the clock network are
+tried one flavour up in batches, the cells with the most setup slack at SS
+first, at thresholds of 200, 150, 100, 70, 50, 35 and 20 ps. LVT cells are
+tried in RVT. SLVT cells are tried in RVT, and those that do not fit there
+are tried in LVT. After each batch, every cell whose own pins have fallen
+below 20 ps of setup slack gets its flavour back, until none has, and a cell
+put back is not tried again at a lower threshold. The drivers of scan enable
+pins that end within 10% of their slew limit (320 ps at SS) get their base
+flavour back. The flavours share one footprint, so no cell moves, no wire
+changes and the clock network keeps every cell. The recovered block gets a
+GDS of its own, and sign-off holds it to the base database with a frozen
+table (logic, placement, clock tree, pins, outline and every routing layer
+and via).
+
+The margin of 20 ps covers the difference between the flow's timing and the
+sign-off timing of the same layout. Both extract the routed wires with the
+platform's rules and time with 5% OCV, but the flow reads its own SPEF with
+both corners loaded and sign-off extracts and times one corner a session.
+In runs 07 and 08 the two readings of setup at SS agreed within 0.1 ps
+(+20.2 ps in both after recovery in run 08), and the placement estimate had
+differed from routed timing by up to 30 ps before the extraction was moved
+to a child session. The 20 ps keep the recovered block clear of that
+estimate error should it return, and leave the uncertainty of 27 ps in the
+constraints untouched.
 
 11. Sign-off
 ============
 
-``make signoff`` rebuilds the block from the RTL to GDS, runs the project's
-own checks and then ``signoff run signoff/taupo_dtm.toml`` in both modes and
-at every corner. The own checks are listed below. Each of them that fails
+``make signoff`` rebuilds the block from the RTL to both GDS files and runs
+``signoff run signoff/taupo_dtm.toml`` for each variant, ``taupo_dtm-base``
+(``-D variant=base``) as soon as the base GDS is written and
+``taupo_dtm-recovered`` after the recovery, in both modes and at every
+corner. Both variants meet the same limits. The project's own checks run on
+the recovered block beside them and are listed below. Each of them that fails
 must stand in ``signoff/pending`` under its own name, and a listed check that
 passes is an error.
 
 ====================  ==========================================================
 Check                 Holds
 ====================  ==========================================================
-check-floorplan       outline, SRAM positions, pins, layers, starting utilization
-vt-mix-final          SLVT at most 28%, RVT at least 30% of the final cells
-leakage               TT leakage lower after recovery than before
-clock-report          skew at most 60 ps, SRAM clock within 40 ps of the mean
-clock-report-fault    refuses a late SRAM clock
+check-floorplan       outline, SRAM positions, pins, layers, starting utilization, scan chains
+vt-mix-final          SLVT at most 28%, RVT at least 30% of the recovered block's cells
+leakage               TT leakage of the standard cells lower after recovery, SRAMs apart
+clock-report          skew at most 60 ps, SRAM clock within 40 ps of the mean, clock net
+                      transitions at most 90 ps at SS and 60 ps at TT
+clock-report-fault    refuses a late SRAM clock and a leaf buffer fed unbuffered
 power-sources         committed IR feed points match the final grid
 scan-shift            every chain shifts with its length and inversion
 scan-shift-fault      refuses a bypassed, an open and a reordered chain

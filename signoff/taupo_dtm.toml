@@ -3,14 +3,17 @@
 # Sign-off configuration of the Taupo-DTM hard macro
 # ----------------------------------------------------------------------------
 
-include = ["signoff/taupo_dtm.limits.toml", "signoff/power_sources.toml"]
+include = ["signoff/taupo_dtm.limits.toml", "signoff/power_sources.toml", "signoff/$variant.toml"]
+name = "taupo_dtm-$variant"
 design = "design.json"
 patience = 4
 
+# base: routed, repaired and filled; recovered: its threshold swap
+[vars]
+variant = "base"
+
 [files]
 synth = "build/flow/results/1_synth.v"
-odb   = "build/flow/results/6_final.odb"
-gds   = "build/flow/results/6_final.gds"
 
 # ============================================================================
 # Modes

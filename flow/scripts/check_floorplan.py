@@ -24,6 +24,10 @@ TABLE_MASTER = "fakeram7_256x34"
 META_MASTER = "fakeram7_128x64"
 TABLES_PER_LANE = (2, 3)
 TURNED = {"R90", "R270", "MXR90", "MYR90"}
+SCAN_CHAINS = 8
+SCAN_MASTER = "SDFH"
+STITCH_FACTOR = 1.5
+PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
 
 
 class Checker:
@@ -82,9 +86,48 @@ def macros_by_role(block):
 
 # ==== Fault planting ====
 
-def plant_fault(build):
-    """Turns one curve table by 90 degrees and lowers the metadata SRAM."""
-    path = os.path.join(build, "results", "3_4_detail_place.odb")
+def feed(inst, net):
+    scan_input = inst.findITerm("SI")
+    scan_input.disconnect()
+    scan_input.connect(net)
+
+
+def move_to_north(block, name):
+    die = block.getDieArea()
+    bterm = block.findBTerm(name)
+    for pin in list(bterm.getBPins()):
+        shapes = [(box.getTechLayer(), box.xMin(), box.xMax(), box.yMax() - box.yMin()) for box in pin.getBoxes()]
+        odb.dbBPin.destroy(pin)
+        moved = odb.dbBPin.create(bterm)
+        for layer, left, right, height in shapes:
+            odb.dbBox.create(moved, layer, left, die.yMax() - height, right, die.yMax())
+        moved.setPlacementStatus("PLACED")
+
+
+def plant_scan_faults(block):
+    chains = [trace_chain(block, index)[0] for index in range(SCAN_CHAINS)]
+
+    # Chain 1 open at position 500
+    chains[1][500].findITerm("SI").disconnect()
+
+    # Chain 3 in name order, both ends kept
+    order = [chains[3][0]] + sorted(chains[3][1:-1], key=lambda inst: inst.getName()) + [chains[3][-1]]
+    for previous, inst in zip(order, order[1:]):
+        feed(inst, previous.findITerm("QN").getNet())
+
+    # Position 500 of chain 6 moved behind position 500 of chain 7
+    moved = chains[6][500]
+    feed(chains[6][501], moved.findITerm("SI").getNet())
+    feed(moved, chains[7][500].findITerm("QN").getNet())
+    feed(chains[7][501], moved.findITerm("QN").getNet())
+
+    move_to_north(block, "scan_out[5]")
+    return ("chain 1 open at position 500, chain 3 in name order, "
+            "a flop of chain 6 moved into chain 7, scan_out[5] on the north edge")
+
+
+def plant_fault(build, placed):
+    path = os.path.join(build, "results", placed)
     db, block = load_block(path)
     tables, meta = macros_by_role(block)
     table = tables[0][0]
@@ -95,8 +138,9 @@ def plant_fault(build):
     meta[0].setPlacementStatus("PLACED")
     meta[0].setLocation(box.xMin(), box.yMin() - 3 * block.getDbUnitsPerMicron())
     meta[0].setPlacementStatus("FIRM")
+    scan = plant_scan_faults(block)
     odb.write_db(db, path)
-    print(f"planted: {table.getName()} turned R90, {meta[0].getName()} lowered by 3 um")
+    print(f"planted: {table.getName()} turned R90, {meta[0].getName()} lowered by 3 um, {scan}")
 
 
 # ==== Checks ====
@@ -192,6 +236,18 @@ def check_macros(check, block):
                  f"east edge at {100 * (box.xMax() - core.xMin()) / width:.1f}% of the width")
 
 
+def edge_of(die, box):
+    if box.xMin() == die.xMin():
+        return "west"
+    if box.xMax() == die.xMax():
+        return "east"
+    if box.yMin() == die.yMin():
+        return "south"
+    if box.yMax() == die.yMax():
+        return "north"
+    return "inside"
+
+
 def check_pins(check, block):
     die = block.getDieArea()
     edges = {}
@@ -203,17 +259,7 @@ def check_pins(check, block):
             for pin in bterm.getBPins():
                 supply_layers.update(shape.getTechLayer().getName() for shape in pin.getBoxes())
             continue
-        if box.xMin() == die.xMin():
-            side = "west"
-        elif box.xMax() == die.xMax():
-            side = "east"
-        elif box.yMin() == die.yMin():
-            side = "south"
-        elif box.yMax() == die.yMax():
-            side = "north"
-        else:
-            side = "inside"
-        edges[name] = (side, box)
+        edges[name] = (edge_of(die, box), box)
     wanted = {"s_axis": "west", "m_axis": "east"}
     misplaced = []
     for name, (side, _) in edges.items():
@@ -251,27 +297,138 @@ def check_layers(check, block, record, config):
     check.expect(not above, f"nothing above {TOP_LAYER}", ", ".join(sorted(above)[:5]))
 
 
+# ==== Scan chains ====
+
+def scan_loads(net):
+    """Scan inputs and scan_out ports that a net reaches through buffers and inverters."""
+    inputs = []
+    ports = []
+    seen = set()
+    pending = [net]
+    while pending:
+        current = pending.pop()
+        if current.getId() in seen:
+            continue
+        seen.add(current.getId())
+        ports += [bterm for bterm in current.getBTerms() if bterm.getName().startswith("scan_out[")]
+        for term in current.getITerms():
+            if not term.isInputSignal():
+                continue
+            inst = term.getInst()
+            master = inst.getMaster().getName()
+            if master.startswith(SCAN_MASTER) and term.getMTerm().getName() == "SI":
+                inputs.append(term)
+            elif PASS_THROUGH.match(master):
+                for output in inst.getITerms():
+                    if output.isOutputSignal() and output.getNet() is not None:
+                        pending.append(output.getNet())
+    return inputs, ports
+
+
+def trace_chain(block, index):
+    """Flops from scan_in[index] in shift order, the scan_out port reached, and what broke the trace."""
+    flops = []
+    start = block.findBTerm(f"scan_in[{index}]")
+    if start is None or start.getNet() is None:
+        return flops, None, f"scan_in[{index}] missing or open"
+    net = start.getNet()
+    on_chain = set()
+    while True:
+        inputs, ports = scan_loads(net)
+        where = flops[-1].getName() if flops else f"scan_in[{index}]"
+        if len(inputs) + len(ports) != 1:
+            return flops, None, f"{where} reaches {len(inputs)} scan inputs and {len(ports)} scan outputs"
+        if ports:
+            return flops, ports[0], ""
+        inst = inputs[0].getInst()
+        if inst.getId() in on_chain:
+            return flops, None, f"loop at {inst.getName()}"
+        on_chain.add(inst.getId())
+        flops.append(inst)
+        net = inst.findITerm("QN").getNet()
+        if net is None:
+            return flops, None, f"{inst.getName()} has QN open"
+
+
+def centre(box):
+    return (box.xMin() + box.xMax()) / 2, (box.yMin() + box.yMax()) / 2
+
+
+def stitch_length(block, flops, scan_in, scan_out):
+    points = [centre(scan_in.getBBox())] + [centre(inst.getBBox()) for inst in flops] + [centre(scan_out.getBBox())]
+    return sum(um(block, abs(x1 - x0) + abs(y1 - y0)) for (x0, y0), (x1, y1) in zip(points, points[1:]))
+
+
+def check_scan(check, block):
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    scan_flops = {inst.getId() for inst in block.getInsts() if inst.getMaster().getName().startswith(SCAN_MASTER)}
+    ports = sum(1 for bterm in block.getBTerms() if bterm.getName().startswith("scan_in["))
+
+    # Stitch bound from the core, the flops and the chains
+    core_area = um(block, core.dx()) * um(block, core.dy())
+    bound = STITCH_FACTOR * 2 / SCAN_CHAINS * (core_area * len(scan_flops) / 3) ** 0.5
+
+    traced = {}
+    covered = set()
+    for index in range(SCAN_CHAINS):
+        flops, scan_out, problem = trace_chain(block, index)
+        covered.update(inst.getId() for inst in flops)
+        wanted = f"scan_out[{index}]"
+        complete = scan_out is not None and scan_out.getName() == wanted
+        if scan_out is not None and not complete:
+            problem = f"ends at {scan_out.getName()}"
+        check.expect(complete, f"scan chain {index} from scan_in[{index}] to {wanted}",
+                     f"{len(flops):,} flops" + (f", {problem}" if problem else ""))
+        if complete:
+            traced[index] = flops
+
+    left_out = len(scan_flops - covered)
+    check.expect(ports == SCAN_CHAINS and len(traced) == SCAN_CHAINS and not left_out and scan_flops,
+                 f"{SCAN_CHAINS} scan chains over every scan flop",
+                 f"{ports} scan_in ports, {len(traced)} chains traced, {len(scan_flops):,} scan flops, "
+                 f"{left_out:,} on no chain")
+
+    lengths = [len(flops) for flops in traced.values()]
+    check.expect(lengths and max(lengths) - min(lengths) <= 1, "scan chain lengths within one flop",
+                 f"{min(lengths):,} to {max(lengths):,} flops" if lengths else "no chain traced")
+
+    for index in range(SCAN_CHAINS):
+        scan_in = block.findBTerm(f"scan_in[{index}]")
+        scan_out = block.findBTerm(f"scan_out[{index}]")
+        edges = [edge_of(die, term.getBBox()) if term is not None else "missing" for term in (scan_in, scan_out)]
+        check.expect(edges == ["south", "south"], f"scan chain {index} pins on the south edge",
+                     f"scan_in {edges[0]}, scan_out {edges[1]}")
+        if index in traced and scan_in is not None and scan_out is not None:
+            length = stitch_length(block, traced[index], scan_in, scan_out)
+            check.expect(length <= bound, f"scan chain {index} stitch length", f"{length:,.0f} um (bound {bound:,.0f} um)")
+        else:
+            check.expect(False, f"scan chain {index} stitch length", "chain not traced")
+
+
 def main():
     arguments = [word for word in sys.argv[1:] if word != "--"]
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", default="build/flow")
     parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--placed", default="3_4_detail_place.odb")
     parser.add_argument("--plant-fault", action="store_true")
     options = parser.parse_args(arguments)
 
     if options.plant_fault:
-        plant_fault(options.build)
+        plant_fault(options.build, options.placed)
         return 0
 
     check = Checker()
     with open(os.path.join(options.build, "reports", "floorplan.json")) as handle:
         record = json.load(handle)
-    _, block = load_block(os.path.join(options.build, "results", "3_4_detail_place.odb"))
+    _, block = load_block(os.path.join(options.build, "results", options.placed))
     check_utilization(check, options.build, record)
     check_outline(check, block, record)
     check_macros(check, block)
     check_pins(check, block)
     check_layers(check, block, record, options.config)
+    check_scan(check, block)
     print(f"{check.passed} passed, {check.failed} failed")
     return 1 if check.failed or not check.passed else 0
 

@@ -9,7 +9,7 @@ source flow/scripts/parasitics.tcl
 
 # One corner a session, so that the arrivals are that corner's alone.
 set corner $::env(CLOCK_CORNER)
-set corner_tag [dict get {slow SS fast FF} $corner]
+set corner_tag [dict get {slow SS typical TT fast FF} $corner]
 source $platform_dir/liberty_suppressions.tcl
 suppress_message STA 1111
 define_corners $corner
@@ -32,15 +32,50 @@ if {[info exists ::env(CLOCK_ESTIMATE)]} {
 
 set block [ord::get_db_block]
 
-# ==== Planted fault ====
+# ==== Planted faults ====
 
-# With CLOCK_PLANT set, the driver of the metadata SRAM's clock net is
-# swapped to the weakest buffer, which must show as a late SRAM.
-if {[info exists ::env(CLOCK_PLANT)]} {
+# CLOCK_PLANT=sram swaps the driver of the metadata SRAM's clock net to the
+# weakest buffer, which must show as a late SRAM. CLOCK_PLANT=leaf feeds the
+# ungated leaf buffer farthest from the clock pin straight from the port net,
+# which must show as a slow clock transition. The new wire exists only in the
+# placement estimate, so that fault needs CLOCK_ESTIMATE.
+set plant [expr {[info exists ::env(CLOCK_PLANT)] ? $::env(CLOCK_PLANT) : ""}]
+if {$plant eq "sram"} {
   set net [[[$block findInst u_meta_ram/u_ram] findITerm clk] getNet]
   set driver [[$net getFirstOutput] getInst]
   replace_cell [get_cells [$driver getName]] [lindex [get_lib_cells */BUFx2_ASAP7_75t_R] 0]
   puts "Planted BUFx2 at [$driver getName]"
+} elseif {$plant eq "leaf"} {
+  if {![info exists ::env(CLOCK_ESTIMATE)]} {
+    error "the leaf fault needs CLOCK_ESTIMATE"
+  }
+  set port_net [$block findNet core_clk]
+  set pin [lindex [[[$block findBTerm core_clk] getBPins] 0] 0]
+  set pin_box [$pin getBBox]
+  set farthest ""
+  set farthest_distance -1
+  foreach inst [$block getInsts] {
+    if {![string match clkleaf_* [$inst getName]]} {
+      continue
+    }
+    lassign [iterm_point [$inst findITerm A]] x y
+    set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+    if {$distance > $farthest_distance} {
+      set farthest $inst
+      set farthest_distance $distance
+    }
+  }
+  if {$farthest eq ""} {
+    error "no ungated leaf buffer to plant the fault on"
+  }
+  set input [$farthest findITerm A]
+  $input disconnect
+  $input connect $port_net
+  estimate_parasitics -placement
+  puts [format "Planted %s fed from the port net, %.1f um from the clock pin" [$farthest getName] \
+    [dbu_to_um $farthest_distance]]
+} elseif {$plant ne ""} {
+  error "unknown fault $plant"
 }
 
 # ==== Arrivals ====
@@ -82,6 +117,57 @@ foreach entry $srams {
     set passed 0
   }
 }
+
+# ==== Clock net transitions ====
+
+# Every pin on the clock network from the port down: buffer and clock gate
+# inputs and outputs, register and SRAM clock pins.
+set clock_pins {}
+set visited {}
+set queue [list [$block findNet core_clk]]
+while {[llength $queue]} {
+  set net [lindex $queue 0]
+  set queue [lrange $queue 1 end]
+  if {[dict exists $visited [$net getName]]} {
+    continue
+  }
+  dict set visited [$net getName] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend clock_pins "[$inst getName]/[[$iterm getMTerm] getName]"
+    if {[$iterm getIoType] eq "INPUT" && [regexp {^(BUF|ICG|INV)} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+          lappend queue [$out getNet]
+        }
+      }
+    }
+  }
+}
+set slews {}
+foreach name $clock_pins {
+  set pin [get_pins $name]
+  lappend slews [list $name [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]]
+}
+set slews [lsort -real -decreasing -index 1 $slews]
+set worst_slew [lindex $slews 0 1]
+dict set record clock_pins [llength $slews]
+dict set record transition_max_ps $worst_slew
+set slew_limits [dict create slow $::env(CLOCK_SLEW_LIMIT_SS) typical $::env(CLOCK_SLEW_LIMIT_TT)]
+if {[dict exists $slew_limits $corner]} {
+  set slew_limit [dict get $slew_limits $corner]
+  puts [format "  clock transition %7.1f ps worst over %d pins (limit %s ps)" $worst_slew [llength $slews] $slew_limit]
+  if {$worst_slew > $slew_limit} {
+    puts [format "FAIL  clock transition %.1f ps above %s ps" $worst_slew $slew_limit]
+    set passed 0
+  }
+} else {
+  puts [format "  clock transition %7.1f ps worst over %d pins (not judged at %s)" $worst_slew [llength $slews] $corner]
+}
+foreach entry [lrange $slews 0 4] {
+  puts [format "    %-60s %7.1f ps" {*}$entry]
+}
+
 dict set record passed $passed
 write_record $::env(CLOCK_RECORD) $record
 if {!$passed} {

@@ -3,40 +3,92 @@
 # SRAM clock pins on the register tree, and clock arrival figures
 # ----------------------------------------------------------------------------
 
-# ==== SRAM clock pins ====
+# ==== Buffers ahead of the tree ====
 
-proc drives_registers {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm getIoType] eq "INPUT" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-      return 1
-    }
+# Puts a clock buffer of the given master at a point, drives the given sinks
+# from it and feeds it from their former net.
+proc insert_clock_buffer {block master_name name x y sinks} {
+  set master [[ord::get_db] findMaster $master_name]
+  set input_net [[lindex $sinks 0] getNet]
+  set buffer [odb::dbInst_create $block $master $name]
+  $buffer setLocation [expr {$x - [$master getWidth] / 2}] $y
+  $buffer setPlacementStatus PLACED
+  set output [odb::dbNet_create $block "${name}_net"]
+  $output setSigType CLOCK
+  [$buffer findITerm A] connect $input_net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $sinks {
+    $iterm disconnect
+    $iterm connect $output
   }
-  return 0
+  return $buffer
 }
 
-# Takes the SRAM clock pins that share a net with registers off it, and
-# returns {instance net} pairs. SRAMs behind a clock gate of their own stay,
-# since the tree builder balances that gate's branch against the registers.
-proc detach_sram_clocks {block} {
-  set sources {}
+# Each SRAM clock pin (25 fF, about fifty register clock pins) gets a
+# BUFx12f of its own at the pin. The tree builder then reaches it like a
+# clock gate, through the buffered tree, and balances its branch against the
+# registers. Left as sinks, the metadata SRAM went on a macro tree of its own
+# and was clocked early, and a pair of curve SRAMs 57 um apart shared one
+# buffer with up to 137 ps at their pins at SS (placement estimate).
+proc buffer_sram_clocks {block} {
+  set count 0
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
     set iterm [$inst findITerm clk]
-    set net [$iterm getNet]
-    if {$net eq "NULL"} {
+    if {[$iterm getNet] eq "NULL"} {
       error "[$inst getName]/clk is not connected"
     }
-    if {![drives_registers $net]} {
-      puts "Left [$inst getName]/clk on [$net getName]"
+    set net_name [[$iterm getNet] getName]
+    lassign [iterm_point $iterm] x y
+    set buffer [insert_clock_buffer $block BUFx12f_ASAP7_75t_L "clkmacro_${count}" $x $y [list $iterm]]
+    puts "Clock buffer [$buffer getName] at [$inst getName]/clk on $net_name"
+    incr count
+  }
+}
+
+# A BUFx16f at the clock pin drives the tree. With the pin driving the
+# root buffer at the centre of the core, the root's input saw 137 ps at SS.
+proc buffer_clock_input {block port} {
+  set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set sinks {}
+  foreach iterm [[$block findNet $port] getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} {
+      lappend sinks $iterm
+    }
+  }
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {[$pin_box yMax] + [um_to_dbu 2.16]}]
+  set buffer [insert_clock_buffer $block BUFx16f_ASAP7_75t_L "clkinput_$port" $x $y $sinks]
+  puts "Clock input buffer [$buffer getName] for [llength $sinks] sinks"
+}
+
+# Clock gates are taken to ICGx4 of their flavour, and each drives a BUFx16f
+# placed beside it, which drives the wire to the root of the gate's branch.
+# The builder puts that root at the centre of the branch's registers, and an
+# ICGx1 driving the wire straight gave 248 ps at the lane gate's output at
+# SS, an ICGx4 still 80 ps at the root's input.
+proc buffer_clock_gates {block} {
+  set db [ord::get_db]
+  set count 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^ICGx[0-9]+_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
       continue
     }
-    lappend sources [$inst getName] [$net getName]
-    $iterm disconnect
-    puts "Detached [$inst getName]/clk from [$net getName]"
+    $inst swapMaster [$db findMaster ICGx4_ASAP7_75t_$flavour]
+    set output [$inst findITerm GCLK]
+    set sinks {}
+    foreach iterm [[$output getNet] getITerms] {
+      if {[$iterm getIoType] eq "INPUT"} {
+        lappend sinks $iterm
+      }
+    }
+    lassign [iterm_point $output] x y
+    insert_clock_buffer $block BUFx16f_ASAP7_75t_L "clkgate_$count" $x $y $sinks
+    incr count
   }
-  return $sources
+  puts "Took $count clock gates to ICGx4, each with a BUFx16f at its output"
 }
 
 proc is_clock_buffer {inst} {
@@ -52,72 +104,6 @@ proc iterm_point {iterm} {
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
   }
   return [list $x $y]
-}
-
-# The nets below a source net that drive register clock pins directly, and
-# the buffers that drive them, found through the tree's buffers.
-proc tree_leaves {source_net} {
-  set leaves {}
-  set queue [list $source_net]
-  while {[llength $queue]} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set registers 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] ne "INPUT"} {
-        continue
-      }
-      set inst [$iterm getInst]
-      if {[is_clock_buffer $inst]} {
-        foreach out [$inst getITerms] {
-          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
-            lappend queue [$out getNet]
-          }
-        }
-      } elseif {[regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-        incr registers
-      }
-    }
-    if {$registers > 0} {
-      lappend leaves $net
-    }
-  }
-  return $leaves
-}
-
-# Connects each SRAM clock pin to the nearest leaf net of the tree that grew
-# from its former net. The leaf's driver then times the SRAM with the
-# registers it clocks.
-proc attach_sram_clocks {block sources} {
-  foreach {inst_name net_name} $sources {
-    set inst [$block findInst $inst_name]
-    set iterm [$inst findITerm clk]
-    set net [$block findNet $net_name]
-    if {$net eq "NULL"} {
-      error "clock net $net_name of $inst_name is gone after the tree"
-    }
-    lassign [iterm_point $iterm] px py
-    set best ""
-    set best_distance 1e18
-    foreach leaf [tree_leaves $net] {
-      set driver [$leaf getFirstOutput]
-      if {$driver eq "NULL"} {
-        continue
-      }
-      lassign [iterm_point $driver] dx dy
-      set distance [expr {abs($dx - $px) + abs($dy - $py)}]
-      if {$distance < $best_distance} {
-        set best $leaf
-        set best_distance $distance
-      }
-    }
-    if {$best eq ""} {
-      error "no leaf of the tree from $net_name for $inst_name"
-    }
-    $iterm connect $best
-    puts [format "Attached %s/clk to %s, %.1f um from its driver" $inst_name [$best getName] \
-      [dbu_to_um $best_distance]]
-  }
 }
 
 # ==== Arrival figures ====
@@ -166,135 +152,136 @@ proc report_clock_latency_summary {title} {
   }
 }
 
-# ==== Ungated branch ====
+# ==== Late branches ====
 
-# The registers that no clock gate serves, and the delay buffers that the
-# latency balancer put on their branch, nearest the registers first.
-proc ungated_branch {block port} {
-  set registers {}
-  set chain {}
-  foreach inst [$block getInsts] {
-    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-      continue
+proc clock_input {inst} {
+  foreach name {A CLK} {
+    set iterm [$inst findITerm $name]
+    if {$iterm ne "NULL"} {
+      return $iterm
     }
-    set net [[$inst findITerm CLK] getNet]
-    set path {}
-    while {[set driver [$net getFirstOutput]] ne "NULL"} {
-      set buffer [$driver getInst]
-      if {![is_clock_buffer $buffer]} {
+  }
+  return "NULL"
+}
+
+# The latency balancer pads the shallower branches with delay buffers, and
+# branches that share a padded trunk come out late: in the placed block of
+# this flow the output register's gate sat behind the seven delay buffers of
+# the east port registers and was clocked 80 ps after the mean. The latest
+# register's branch is moved, at the first delay buffer above it, to that
+# buffer's input, one stage at a time, until the latest register or SRAM
+# clock pin is within the target of the mean of all registers at the slow
+# corner. Siblings keep their stages, and a delay buffer left without loads
+# is removed. A branch is moved only onto a driver within reach.
+proc trim_late_branches {block target_ps reach_um} {
+  set moved 0
+  set fixed [dict create]
+  while {1} {
+    estimate_parasitics -placement
+    lassign [clock_arrivals] registers srams
+    set mean [dict get [arrival_stats $registers] late_mean]
+    set found 0
+    foreach sink [lsort -real -decreasing -index 1 [concat $registers $srams]] {
+      lassign $sink pin_name late
+      if {$late - $mean <= $target_ps} {
         break
       }
-      lappend path $buffer
-      set net [[$buffer findITerm A] getNet]
-    }
-    if {$driver eq "NULL" && [$net getName] eq $port} {
-      lappend registers $inst
-      if {![llength $chain]} {
-        set chain [lsearch -all -inline -glob [lmap buffer $path {$buffer getName}] delaybuf_*]
+      if {[dict exists $fixed $pin_name]} {
+        continue
       }
+      set child [sta::sta_to_db_inst [get_cells -of_objects [get_pins $pin_name]]]
+      while {[set input [clock_input $child]] ne "NULL" && [set driver [[$input getNet] getFirstOutput]] ne "NULL"} {
+        set buffer [$driver getInst]
+        if {![regexp {^(BUF|ICG)} [[$buffer getMaster] getName]]} {
+          break
+        }
+        if {[string match delaybuf_* [$buffer getName]]} {
+          # A move onto a far driver trades lateness for a long wire and a
+          # slow transition at the moved input, so it is taken only near.
+          set above [[[$buffer findITerm A] getNet] getFirstOutput]
+          if {$above eq "NULL"} {
+            break
+          }
+          lassign [iterm_point $input] x y
+          lassign [iterm_point $above] ax ay
+          if {abs($x - $ax) + abs($y - $ay) > [um_to_dbu $reach_um]} {
+            break
+          }
+          set net [$driver getNet]
+          $input disconnect
+          $input connect [[$buffer findITerm A] getNet]
+          set loads 0
+          foreach iterm [$net getITerms] {
+            if {[$iterm getIoType] eq "INPUT"} {
+              incr loads
+            }
+          }
+          if {$loads == 0} {
+            odb::dbNet_destroy $net
+            odb::dbInst_destroy $buffer
+          }
+          set found 1
+          break
+        }
+        set child $buffer
+      }
+      if {$found} {
+        puts [format "Latest sink %s at %.1f ps against a mean of %.1f ps, moved %s one stage up" \
+          $pin_name $late $mean [$child getName]]
+        break
+      }
+      dict set fixed $pin_name 1
     }
-  }
-  return [list $registers $chain]
-}
-
-proc remove_clock_buffer {block name} {
-  set buffer [$block findInst $name]
-  set input  [[$buffer findITerm A] getNet]
-  set output [[$buffer findITerm Y] getNet]
-  set loads  {}
-  foreach iterm [$output getITerms] {
-    if {[$iterm getInst] ne $buffer} {
-      lappend loads $iterm
-    }
-  }
-  odb::dbInst_destroy $buffer
-  foreach iterm $loads {
-    $iterm disconnect
-    $iterm connect $input
-  }
-  odb::dbNet_destroy $output
-}
-
-# The latency balancer brings the ungated registers, which sit far apart on
-# one short tree, in late. Its delay buffers are taken off that branch one
-# at a time until the branch's latest register is within the target of the
-# mean of all registers at the slow corner.
-proc trim_ungated_branch {block port target_ps} {
-  lassign [ungated_branch $block $port] registers chain
-  set removed 0
-  foreach name $chain {
-    estimate_parasitics -placement
-    lassign [clock_arrivals] all -
-    set mean [dict get [arrival_stats $all] late_mean]
-    set latest [tcl::mathfunc::max {*}[lmap inst $registers {
-      get_property [get_pins [$inst getName]/CLK] arrival_max_rise}]]
-    puts [format "Ungated branch: latest %.1f ps against a mean of %.1f ps" $latest $mean]
-    if {$latest - $mean <= $target_ps} {
+    if {!$found} {
       break
     }
-    remove_clock_buffer $block $name
-    incr removed
+    incr moved
   }
-  puts "Took $removed delay buffers off the ungated branch of [llength $registers] registers"
+  puts "Moved $moved branches one delay stage up, [dict size $fixed] late sinks have no delay buffer above them"
 }
 
 # ==== Leaves of the ungated branch ====
 
-# The tree builder gives the few ungated registers, which sit at the west and
-# east port channels and at the reset synchronizer, two leaf nets that each
-# span the die, and their clock pins then see over 100 ps of slew at typical
-# (60 ps is the limit). The sinks of those leaf nets are grouped by place,
-# and each group gets a leaf buffer of its own at its centre, driven from the
-# nearest of the old leaf nets.
-proc split_ungated_leaves {block port radius_um} {
-  lassign [ungated_branch $block $port] registers -
-  set leaf_nets {}
-  foreach inst $registers {
-    set net [[$inst findITerm CLK] getNet]
-    if {[lsearch -exact $leaf_nets $net] < 0} {
-      lappend leaf_nets $net
-    }
-  }
-  # Sinks: the register and SRAM clock pins on those nets. The builder's
-  # dummy loads stay where they are.
+# The ungated registers sit at the west and east port channels and at the
+# reset synchronizer. Left on the port net, the tree builder gave them two
+# leaf nets that each spanned the die, with up to 200 ps of slew at SS at the
+# far end. Before the tree is built they are grouped by place, and each group
+# gets a buffer at its centre. The builder then treats those buffers like the
+# clock gates: it reaches each from the root through its own tree and
+# balances their branches against the gated ones.
+proc group_ungated_registers {block port radius_um} {
+  set port_net [$block findNet $port]
   set sinks {}
-  foreach net $leaf_nets {
-    foreach iterm [$net getITerms] {
-      set master [[$iterm getInst] getMaster]
-      if {[$iterm getIoType] eq "INPUT" && ([$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]])} {
-        lappend sinks $iterm
-      }
+  foreach iterm [$port_net getITerms] {
+    if {[$iterm getIoType] eq "INPUT" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend sinks $iterm
     }
   }
-  # Greedy grouping: a register joins the first register group whose first
-  # member lies within the radius (Manhattan), else it starts a group. An
-  # SRAM clock pin (25 fF, some fifty register clock pins) has a group and a
-  # strong buffer of its own: shared with a register in the run of
-  # 2026-12-21 (runs/07), a BUFx4 left that register's clock pin at 65 ps at
-  # TT.
+
+  # Greedy grouping by Manhattan distance to a group's first member
   set radius [um_to_dbu $radius_um]
   set groups {}
   foreach iterm $sinks {
     lassign [iterm_point $iterm] x y
-    set macro [[[$iterm getInst] getMaster] isBlock]
     set placed 0
-    for {set i 0} {!$macro && $i < [llength $groups]} {incr i} {
-      lassign [lindex $groups $i] gx gy members kind
-      if {$kind eq "registers" && abs($x - $gx) + abs($y - $gy) <= $radius} {
+    for {set i 0} {$i < [llength $groups]} {incr i} {
+      lassign [lindex $groups $i] gx gy members
+      if {abs($x - $gx) + abs($y - $gy) <= $radius} {
         lappend members $iterm
-        lset groups $i [list $gx $gy $members $kind]
+        lset groups $i [list $gx $gy $members]
         set placed 1
         break
       }
     }
     if {!$placed} {
-      lappend groups [list $x $y [list $iterm] [expr {$macro ? "macro" : "registers"}]]
+      lappend groups [list $x $y [list $iterm]]
     }
   }
-  set db [ord::get_db]
+
+  # One buffer a group, at the centre of its members
   set index 0
   foreach group $groups {
-    lassign $group - - members kind
+    set members [lindex $group 2]
     set sx 0
     set sy 0
     foreach iterm $members {
@@ -304,54 +291,11 @@ proc split_ungated_leaves {block port radius_um} {
     }
     set cx [expr {$sx / [llength $members]}]
     set cy [expr {$sy / [llength $members]}]
-    # The nearest old leaf driver feeds the new buffer.
-    set best ""
-    set best_distance 1e18
-    foreach net $leaf_nets {
-      lassign [iterm_point [$net getFirstOutput]] dx dy
-      set distance [expr {abs($dx - $cx) + abs($dy - $cy)}]
-      if {$distance < $best_distance} {
-        set best $net
-        set best_distance $distance
-      }
-    }
-    if {$kind eq "macro"} {
-      set master_name BUFx12f_ASAP7_75t_L
-    } elseif {[llength $members] > 6} {
-      set master_name BUFx8_ASAP7_75t_L
-    } else {
-      set master_name BUFx6f_ASAP7_75t_L
-    }
-    set master [$db findMaster $master_name]
-    set name "clkleaf_${index}_$port"
-    set buffer [odb::dbInst_create $block $master $name]
-    set width [[$buffer getMaster] getWidth]
-    $buffer setLocation [expr {$cx - $width / 2}] $cy
-    $buffer setPlacementStatus PLACED
-    set output [odb::dbNet_create $block "clkleafnet_${index}_$port"]
-    $output setSigType CLOCK
-    [$buffer findITerm A] connect $best
-    [$buffer findITerm Y] connect $output
-    foreach iterm $members {
-      $iterm disconnect
-      $iterm connect $output
-    }
-    puts [format "Leaf buffer %s (%s) at %.1f %.1f um for %d sinks, fed from %s" $name $master_name \
-      [dbu_to_um $cx] [dbu_to_um $cy] [llength $members] [$best getName]]
+    set master_name [expr {[llength $members] > 6 ? "BUFx8_ASAP7_75t_L" : "BUFx6f_ASAP7_75t_L"}]
+    insert_clock_buffer $block $master_name "clkleaf_${index}_$port" $cx $cy $members
+    puts [format "Leaf buffer clkleaf_%d_%s (%s) at %.1f %.1f um for %d registers" $index $port $master_name \
+      [dbu_to_um $cx] [dbu_to_um $cy] [llength $members]]
     incr index
   }
-  # An old leaf net left without loads loses its driver.
-  foreach net $leaf_nets {
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm getIoType] eq "INPUT"} {
-        incr loads
-      }
-    }
-    if {$loads == 0} {
-      set driver [[$net getFirstOutput] getInst]
-      puts "Removed [$driver getName], which no longer drives a load"
-      remove_clock_buffer $block [$driver getName]
-    }
-  }
+  return $index
 }

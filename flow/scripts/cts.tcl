@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------------
 # cts.tcl
-# Clock tree, SRAM clock pins on the register tree, timing repair
+# Clock tree and timing repair
 # ----------------------------------------------------------------------------
 
 source flow/scripts/common.tcl
@@ -10,12 +10,18 @@ open_stage $results_dir/3_4_detail_place.odb constraints/flow.sdc
 
 set block [ord::get_db_block]
 
-# ==== SRAM clock pins off the tree ====
+# ==== Buffers ahead of the tree ====
 
-# The tree builder puts macros on a tree of their own and balances it coarsely
-# against the registers. The SRAM clock pins are taken off before the tree and
-# hung on the nearest leaf of the register tree after it.
-set sram_sources [detach_sram_clocks $block]
+# The builder treats any buffer on the clock like a clock gate: it reaches
+# the buffer from the root through its tree and balances its branch against
+# the others. The SRAM clock pins, the ungated registers (in groups by place),
+# the clock gates' outputs and the clock pin get buffers of their own before
+# the tree is built.
+buffer_clock_gates $block
+buffer_sram_clocks $block
+group_ungated_registers $block core_clk 25
+buffer_clock_input $block core_clk
+detailed_placement
 
 # ==== Tree ====
 
@@ -37,16 +43,9 @@ clock_tree_synthesis \
   -distance_between_buffers 60 \
   -repair_clock_nets
 
-# ==== SRAM clock pins on the register tree ====
+# ==== Late branches ====
 
-attach_sram_clocks $block $sram_sources
-
-# ==== Ungated branch ====
-
-# Leaf buffers by place for the ungated registers, then the balancer's delay
-# buffers off their branch.
-split_ungated_leaves $block core_clk 25
-trim_ungated_branch $block core_clk 20
+trim_late_branches $block 10 40
 estimate_parasitics -placement
 
 # ==== Constraints against the built tree ====

@@ -7,8 +7,8 @@
 and hold path of each mode at SS and FF, the verdict of each check, the own
 checks, and the sign-off notes on drc, lvs, routing and ir.
 
-    python3 flow/scripts/excerpts.py --title "Run 07" --build build \
-        --out runs/07_excerpts.txt
+    python3 flow/scripts/excerpts.py --title "Run 09" --build build \
+        --variant recovered --out runs/09_excerpts.txt
 
 Every section must be found: a missing report, table or path fails the
 script rather than leaving the section out.
@@ -66,15 +66,16 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--title", required=True)
     parser.add_argument("--build", required=True, type=pathlib.Path)
+    parser.add_argument("--variant", required=True, choices=["base", "recovered"])
     parser.add_argument("--out", required=True, type=pathlib.Path)
     args = parser.parse_args()
 
-    signoff_dir = args.build / "signoff" / "taupo_dtm"
+    signoff_dir = args.build / "signoff" / f"taupo_dtm-{args.variant}"
     flow_dir = args.build / "flow"
     report = json.loads(read(signoff_dir / "report.json"))
 
-    text = [f"{args.title} report excerpts, written by flow/scripts/excerpts.py from the",
-            "sign-off reports and the flow logs of the run", ""]
+    text = [f"{args.title} report excerpts of taupo_dtm-{args.variant}, written by",
+            "flow/scripts/excerpts.py from the sign-off reports and the flow logs of the run", ""]
 
     text.append("== Global route congestion after repair (logs/5_1_grt.log) ==")
     text += congestion(flow_dir / "logs" / "5_1_grt.log")

@@ -5,7 +5,7 @@
 
 source flow/scripts/common.tcl
 
-read_db $results_dir/6_final.odb
+read_db $results_dir/7_recovered.odb
 
 save_image -width 1600 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \

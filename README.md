@@ -111,7 +111,7 @@ platform in `$FLOW_HOME`, OpenROAD, Yosys, KLayout with its Python module
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: `signoff run signoff/taupo_dtm.toml --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database and the floorplan check |
+| `make ci` | the test command: `signoff run signoff/taupo_dtm.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement and scan stitching, then the floorplan check and `signoff run --early` on the stitched database |
 | `make signoff` | the whole flow to GDS, the project's own checks, then `signoff run signoff/taupo_dtm.toml` in full |
 | `make synth` | ORFS synthesis into `build/flow/results/1_synth.v` |
 | `make place` | floorplan, power grid, scan swap, global placement, scan stitching, repair, detailed placement and reports |
