@@ -50,8 +50,7 @@ if {$plant eq "sram"} {
     error "the leaf fault needs CLOCK_ESTIMATE"
   }
   set port_net [$block findNet core_clk]
-  set pin [lindex [[[$block findBTerm core_clk] getBPins] 0] 0]
-  set pin_box [$pin getBBox]
+  set pin_box [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
   set farthest ""
   set farthest_distance -1
   foreach inst [$block getInsts] {

@@ -154,6 +154,51 @@ proc report_clock_latency_summary {title} {
 
 # ==== Late branches ====
 
+proc remove_clock_buffer {block name} {
+  set buffer [$block findInst $name]
+  set input  [[$buffer findITerm A] getNet]
+  set output [[$buffer findITerm Y] getNet]
+  set loads  {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $buffer
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+}
+
+# The register and SRAM clock pins below a clock net, as instance/pin
+proc sinks_below {net} {
+  set found {}
+  set queue [list $net]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[regexp {^(BUF|ICG)} [$master getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      } elseif {[$master isBlock] || [regexp {^(SDF|DFF)} [$master getName]]} {
+        lappend found "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $found
+}
+
 proc clock_input {inst} {
   foreach name {A CLK} {
     set iterm [$inst findITerm $name]
@@ -180,6 +225,11 @@ proc trim_late_branches {block target_ps reach_um} {
     estimate_parasitics -placement
     lassign [clock_arrivals] registers srams
     set mean [dict get [arrival_stats $registers] late_mean]
+    set arrival [dict create]
+    foreach sink [concat $registers $srams] {
+      set iterm [sta::sta_to_db_pin [get_pins [lindex $sink 0]]]
+      dict set arrival "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" [lindex $sink 1]
+    }
     set found 0
     foreach sink [lsort -real -decreasing -index 1 [concat $registers $srams]] {
       lassign $sink pin_name late
@@ -196,8 +246,22 @@ proc trim_late_branches {block target_ps reach_um} {
           break
         }
         if {[string match delaybuf_* [$buffer getName]]} {
-          # A move onto a far driver trades lateness for a long wire and a
-          # slow transition at the moved input, so it is taken only near.
+          # Where every sink below the delay buffer is later than the mean,
+          # the buffer itself goes, and its loads take its input net, which
+          # its neighbour in the chain drives from close by.
+          set below [sinks_below [$driver getNet]]
+          set earliest [tcl::mathfunc::min 1e9 {*}[lmap name $below {
+            expr {[dict exists $arrival $name] ? [dict get $arrival $name] : 1e9}}]]
+          if {$earliest > $mean} {
+            set name [$buffer getName]
+            remove_clock_buffer $block $name
+            puts [format "Removed %s above %d sinks, the earliest at %.1f ps" $name [llength $below] $earliest]
+            set found 1
+            break
+          }
+          # Otherwise only this branch moves up, and a move onto a far
+          # driver trades lateness for a long wire and a slow transition at
+          # the moved input, so it is taken only near.
           set above [[[$buffer findITerm A] getNet] getFirstOutput]
           if {$above eq "NULL"} {
             break
