@@ -45,7 +45,7 @@ clock_tree_synthesis \
 
 # ==== Late branches ====
 
-trim_late_branches $block 10 40
+trim_late_branches $block 10 60
 estimate_parasitics -placement
 
 # ==== Constraints against the built tree ====
