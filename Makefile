@@ -291,13 +291,18 @@ vt-mix-final: $(RECOVERED).gds
 # apart; the recovery must lower the standard cells' share.
 leakage: $(RECOVERED).gds
 	mkdir -p $(CHECKS)
-	LEAKAGE_DB=$(RESULTS)/6_final.odb LEAKAGE_RECORD=$(CHECKS)/leakage_base.json $(OPENROAD) flow/scripts/leakage.tcl
-	LEAKAGE_DB=$(RECOVERED).odb LEAKAGE_RECORD=$(CHECKS)/leakage_recovered.json $(OPENROAD) flow/scripts/leakage.tcl
+	for corner in TT SS; do \
+	  for block in 6_final 7_recovered; do \
+	    LEAKAGE_CORNER=$$corner LEAKAGE_DB=$(RESULTS)/$$block.odb LEAKAGE_RECORD=$(CHECKS)/leakage_$${block}_$$corner.json \
+	      $(OPENROAD) flow/scripts/leakage.tcl || exit 1; \
+	  done; \
+	done
 	python3 -c 'import json,sys; before, after = (json.load(open(f)) for f in sys.argv[1:]); \
-	  b, a = before["leakage_tt_cells_mw"], after["leakage_tt_cells_mw"]; \
+	  b, a = before["leakage_cells_mw"], after["leakage_cells_mw"]; \
+	  sram_b, sram_a = before["leakage_SRAM_mw"], after["leakage_SRAM_mw"]; \
 	  print(f"Leakage at TT, standard cells: {b:.4f} mW base, {a:.4f} mW recovered ({100 * (1 - a / b):.1f}% less)"); \
-	  print(f"Leakage at TT, SRAMs (typical view, estimate): {before[\"leakage_tt_SRAM_mw\"]:.4f} mW base, {after[\"leakage_tt_SRAM_mw\"]:.4f} mW recovered"); \
-	  sys.exit(a >= b)' $(CHECKS)/leakage_base.json $(CHECKS)/leakage_recovered.json
+	  print(f"Leakage at TT, SRAMs (typical view, estimate): {sram_b:.4f} mW base, {sram_a:.4f} mW recovered"); \
+	  sys.exit(a >= b)' $(CHECKS)/leakage_6_final_TT.json $(CHECKS)/leakage_7_recovered_TT.json
 
 # Skew, insertion delay and clock net transitions at each corner, with the
 # limits of the physical plan. Transitions are judged at SS and TT.

@@ -62,8 +62,10 @@ the design as of run 08 (commit 263f83b).
        beats leave after reset.
      - high
      - Each reset leaf is ORed into the enable of every clock gate it serves,
-       the advance resets to 1, and the shortest reset pulse is specified.
-       Lane gates close only when the pipeline is empty.
+       the advance resets to 1, and the leaves hold every unit in reset for
+       at least one edge whatever the pulse width (the earlier shortest
+       pulse is withdrawn by P1). Lane gates close only when the pipeline is
+       empty.
      - bench run ``test=reset``; gate-level simulation of the same run by the
        sign-off command; ``make reset-x`` on the layout netlist
    * - R5

@@ -239,10 +239,14 @@ would otherwise hang on one driver:
 After the tree, the latency balancer's delay chains leave some branches
 late, since branches that share a padded trunk take its full delay (the
 output register's gate sat behind the seven delay buffers of the east port
-registers and was clocked 80 ps after the mean). The latest sink's branch is
-moved, at the first delay buffer above it, to that buffer's input, one stage
-at a time, until every register and SRAM clock pin that has a delay buffer
-above it is within 10 ps of the mean arrival of the registers at SS. This
+registers and was clocked 80 ps after the mean). Starting from the latest
+sink, the first delay buffer above it is removed where every sink below that
+buffer arrives after the mean, and otherwise the sink's branch is moved to
+that buffer's input, provided the buffer's driver lies within 60 um (a move
+onto a farther driver left 79 ps at the moved input at SS). This repeats,
+one stage at a time, until every register and SRAM clock pin that still has
+a delay buffer above it is within 10 ps of the mean arrival of the
+registers at SS. This
 also places the port registers on the free clock (``s_axis_tready`` among
 them) near the mean arrival, against which the port budgets count.
 
@@ -506,6 +510,6 @@ clock-report-fault    refuses a late SRAM clock and a leaf buffer fed unbuffered
 power-sources         committed IR feed points match the final grid
 scan-shift            every chain shifts with its length and inversion
 scan-shift-fault      refuses a bypassed, an open and a reordered chain
-reset-x               no handshake output unknown after reset
+reset-x               no control output (ready, valid, tuser, tlast) unknown after reset
 reset-x-fault         refuses the run without reset
 ====================  ==========================================================

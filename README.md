@@ -112,10 +112,11 @@ platform in `$FLOW_HOME`, OpenROAD, Yosys, KLayout with its Python module
 | Command | Does |
 |---|---|
 | `make ci` | the test command: `signoff run signoff/taupo_dtm.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement and scan stitching, then the floorplan check and `signoff run --early` on the stitched database |
-| `make signoff` | the whole flow to GDS, the project's own checks, then `signoff run signoff/taupo_dtm.toml` in full |
+| `make signoff` | the whole flow to both GDS files, `signoff run signoff/taupo_dtm.toml` in full for `taupo_dtm-base` and `taupo_dtm-recovered` (`-D variant=...`), the project's own checks on the recovered block and the hand-off views |
 | `make synth` | ORFS synthesis into `build/flow/results/1_synth.v` |
 | `make place` | floorplan, power grid, scan swap, global placement, scan stitching, repair, detailed placement and reports |
-| `make cts grt route eco final` | clock tree, global route, detailed route, ECO, leakage recovery and fill, each saving a database |
+| `make cts grt route eco final recover` | clock tree, global route, detailed route, ECO, fill (the base block) and the leakage recovery swap (the recovered block), each saving a database |
+| `make views` | GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF and SDC of the recovered block, into `build/flow/views/` |
 | `make own-checks` | floorplan, Vt mix, leakage, clock skew, IR feed points, scan shift and reset simulations, each with its planted fault where it has one |
 | `python3 tests/gen_cases.py` | regenerates the bench's stimulus and expected beats from the model |
 
@@ -129,6 +130,8 @@ database and runs again only when the content of its inputs changes.
 - `doc/interface.rst`: the behaviour at the ports.
 - `doc/physical.rst`: floorplan, pin channels, power grid, clock, scan, flow
   and sign-off.
+- `doc/integration.rst`: what chip integration needs: pins, budgets, reset,
+  supplies, layers, scan and the views.
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `doc/verification.rst`: bench runs, figures, mutants, coverage and the
   gate-level simulations.
