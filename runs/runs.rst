@@ -28,4 +28,6 @@ Run   Design                          Stage        WNS (ps)   TNS (ps)   Hold   
 06    afecf6b, recovery, sign-off     sign-off     +20.3      0.0        -1.0      0         0     87,318      11,487 cells
 07    cac2680, clean checkout         sign-off     +19.7      0.0        +5.0      0         0     88,238      11,557 cells
 08    311833e, clean checkout         sign-off     +20.2      0.0        +2.5      0         0     87,872      11,536 cells
+09    e529d69, clean, base            sign-off     +43.1      0.0        +2.1      0         0     88,219      11,553 cells
+09    e529d69, clean, recovered       sign-off     +20.1      0.0        +2.2      0         0     88,219      11,553 cells
 ====  ==============================  ===========  =========  =========  ========  ========  ====  ==========  =================
