@@ -127,7 +127,20 @@ gates whose test enable is ``scan_en``. The budgets of section 2.2 count
 from the block's mean register clock arrival, so the chip's clock skew
 between that arrival and its own registers at the ports comes out of them.
 The clock tree arcs of the timing models (section 7) give the block's
-insertion delay at each corner.
+insertion delay at each corner. The insertion delay of the routed block in
+run 09, from the clock pin to the register clock pins with the 5% late
+derate, is given below for the chip's tree.
+
+======  ==================  ==================  ==============
+Corner  Mean (ps)           Range (ps)          Spread (ps)
+======  ==================  ==================  ==============
+SS      323.4               307.8 to 377.2      69.4
+TT      247.5               237.9 to 289.2      51.3
+FF      204.8               198.0 to 243.1      45.0
+======  ==================  ==================  ==============
+
+The spread at SS exceeds the 60 ps of the physical plan. It comes from the
+ramp gate's 24 registers, 54 ps after the mean, and is listed as open.
 
 3.2 Reset
 ---------
@@ -202,7 +215,8 @@ VSS M8 lines                   y = 22.5 + 30 k um above the die's south edge
 Feed points                    112 on VDD, 116 on VSS
 SRAM power in the analysis     1.5 mW in each fakeram7_256x34, 1.0 mW in the
                                fakeram7_128x64
-Static IR drop in the block    at most 2% of the supply on each net (budget)
+Static IR drop in the block    at most 2% of the supply on each net (budget);
+                               1.64% (11.5 mV) in run 09
 =============================  ====================================================
 
 5. Routing layers and blockages
@@ -314,12 +328,8 @@ missing corners.
 
 The weaknesses known at delivery are listed below.
 
-- The cell count is about 65% over the plan of about 50,000 cells.
 - The gate-level simulations have no delays.
-- Hold at FF had 2.5 ps of margin in run 08.
-- The clock leaves of the free-running registers are fed over long wires
-  from two central buffers, with up to about 200 ps of slew at their inputs
-  at SS in the placement estimate. Sign-off judges the register clock pins,
-  not those inputs.
+- Hold at FF has about 2 ps of margin (2.2 ps in run 09).
+- The clock skew at SS is 69.4 ps against the physical plan's 60 ps.
 - An ECO that must add cells costs a second full detailed route on the
   router version in use.

@@ -479,8 +479,8 @@ The margin of 20 ps covers the difference between the flow's timing and the
 sign-off timing of the same layout. Both extract the routed wires with the
 platform's rules and time with 5% OCV, but the flow reads its own SPEF with
 both corners loaded and sign-off extracts and times one corner a session.
-In runs 07 and 08 the two readings of setup at SS agreed within 0.1 ps
-(+20.2 ps in both after recovery in run 08), and the placement estimate had
+In runs 07 to 09 the two readings of setup at SS agreed within 0.1 ps
+(+20.1 ps in both after recovery in run 09), and the placement estimate had
 differed from routed timing by up to 30 ps before the extraction was moved
 to a child session. The 20 ps keep the recovered block clear of that
 estimate error should it return, and leave the uncertainty of 27 ps in the
