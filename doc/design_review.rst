@@ -221,5 +221,6 @@ the design as of run 08 (commit 263f83b).
        gets its thread count from those two.
      - ``.ci/run`` with an empty environment in a fresh copy of the working
        tree, with 3 and 3 cores: 27 min 20 s, the function checks done after
-       4 min and global placement 19 min of the flow. The split of 5 and 10
-       cores was not timed.
+       4 min and global placement 19 min of the flow. With the default split
+       of 5 and 10 cores, in a fresh clone of commit 9647f6f: 22 min 47 s,
+       the function checks done after 2 min 52 s.

@@ -47,8 +47,12 @@ Open:
   release 1.0 (committed views under `[[rebuilt]]`, the release run) is not
   done.
 
-The figures below are from run 09 (commit e529d69, `NUM_CORES=12`). CI is
-given further down.
+The figures below are from run 09 (commit e529d69, `NUM_CORES=12`).
+`make ci` passed through `.ci/run` under `env -i` in a fresh clone of commit
+9647f6f in 22 min 47 s with the default split of 5 cores for the function
+checks and 10 for the flow (function checks 2 min 52 s; floorplan check 85
+of 85 with its planted faults refused; `--early` passed). The commits after
+it change only `runs/`, the README and documents.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
