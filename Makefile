@@ -347,9 +347,11 @@ power-sources: $(RESULTS)/6_final.gds
 # ==== Sign-off ====
 
 # Both variants are signed off. The base run starts as soon as its GDS is
-# written, beside the recovery, and the hand-off views are built from the
-# recovered block. Every own check runs, whatever the others give, and each
-# failure must stand in signoff/pending under its own name.
+# written, beside the recovery. The hand-off views are built from the
+# recovered block before its sign-off starts, since that run holds the
+# committed LEF and Liberty to them. Every own check runs, whatever the
+# others give, and each failure must stand in signoff/pending under its own
+# name.
 OWN_CHECKS = check-floorplan vt-mix-final leakage clock-report clock-report-fault power-sources \
              scan-shift scan-shift-fault reset-x reset-x-fault
 SIGNOFF_CORES ?= 6
@@ -361,11 +363,10 @@ signoff: $(RESULTS)/6_final.gds
 	$(SIGNOFF_RUN) -D variant=base > $(CHECKS)/signoff_base.txt 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory recover; \
 	$(MAKE) --no-print-directory own-checks > $(CHECKS)/own_checks.txt 2>&1 & own=$$!; \
-	$(MAKE) --no-print-directory views > $(CHECKS)/views.txt 2>&1 & views=$$!; \
+	views_status=0; $(MAKE) --no-print-directory views > $(CHECKS)/views.txt 2>&1 || views_status=$$?; \
 	recovered=0; $(SIGNOFF_RUN) -D variant=recovered || recovered=$$?; \
 	verdict=0; wait $$base || verdict=$$?; \
 	own_status=0; wait $$own || own_status=$$?; \
-	views_status=0; wait $$views || views_status=$$?; \
 	echo "Base:"; tail -n 3 $(CHECKS)/signoff_base.txt; \
 	echo "Own checks:"; grep -E "^(PASS|FAIL|      )" $(CHECKS)/own_checks.txt; \
 	echo "Views: exit $$views_status, see $(CHECKS)/views.txt"; \

@@ -236,6 +236,17 @@ would otherwise hang on one driver:
    tree's root buffer at the centre of the core saw 137 ps at its input at
    SS.
 
+After the tree, a register can hang on a trunk net beside the buffers
+that feed the leaves. In run 09 one lane register sat on a level-4 buffer
+of the lane gate's tree and was clocked a whole leaf stage before the next
+register (308 ps against 333 ps at SS, routed), which alone set the skew
+at every corner. Every register clock pin on a net that also drives clock
+buffers is therefore moved to the nearest leaf buffer below that same net
+(a buffer whose loads are all sinks), so it keeps its clock gate. On run
+09's placed block this moved that one register, 7.5 um, and the range of
+register arrivals in the placement estimate at SS fell from 60.1 ps to
+50.0 ps.
+
 After the tree, the latency balancer's delay chains leave some branches
 late, since branches that share a padded trunk take its full delay (the
 output register's gate sat behind the seven delay buffers of the east port

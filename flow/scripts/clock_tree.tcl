@@ -209,6 +209,121 @@ proc clock_input {inst} {
   return "NULL"
 }
 
+# The builder can leave a register on a trunk net, beside the buffers that
+# feed the leaves: in run 09 one lane register hung on a level-4 buffer of
+# the lane gate's tree and was clocked a whole leaf stage (25 to 40 ps)
+# before every other register, which set the skew at every corner. Such a
+# register is moved to the nearest leaf buffer below the same trunk net, so
+# that it keeps its clock gate and gets the leaf stage that its neighbours
+# have. A leaf buffer is a buffer whose loads are all sinks, registers
+# among them.
+proc lower_trunk_sinks {block port} {
+  # The clock nets, from the port down through buffers and clock gates
+  set clock_nets {}
+  set queue [list [$block findNet $port]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[lsearch -exact $clock_nets $net] >= 0} {
+      continue
+    }
+    lappend clock_nets $net
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm getIoType] eq "INPUT" && [regexp {^(BUF|ICG)} [[$inst getMaster] getName]]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] ne "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      }
+    }
+  }
+  set moved 0
+  foreach net $clock_nets {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+      continue
+    }
+    set registers {}
+    set buffers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} {
+        continue
+      }
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[regexp {^(BUF|ICG)} $master]} {
+        lappend buffers [$iterm getInst]
+      } elseif {[regexp {^(SDF|DFF|ASYNC)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+        lappend registers $iterm
+      }
+    }
+    if {![llength $registers] || ![llength $buffers]} {
+      continue
+    }
+    # Leaf buffers below this net, through buffers only (a clock gate
+    # below would change the register's enable).
+    set leaves {}
+    set queue $buffers
+    while {[llength $queue]} {
+      set inst [lindex $queue 0]
+      set queue [lrange $queue 1 end]
+      if {![is_clock_buffer $inst]} {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL"} {
+        continue
+      }
+      set below {}
+      set leaf 1
+      set sinks 0
+      foreach iterm [$out getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} {
+          continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[regexp {^(BUF|ICG)} $master]} {
+          set leaf 0
+          lappend below [$iterm getInst]
+        } elseif {[regexp {^(SDF|DFF|ASYNC)} $master]} {
+          incr sinks
+        }
+      }
+      if {$leaf && $sinks > 0} {
+        lappend leaves $inst
+      } else {
+        set queue [concat $queue $below]
+      }
+    }
+    if {![llength $leaves]} {
+      puts "No leaf buffer below [$net getName] for its [llength $registers] registers"
+      continue
+    }
+    foreach iterm $registers {
+      lassign [iterm_point $iterm] x y
+      set nearest ""
+      set nearest_distance 0
+      foreach leaf $leaves {
+        lassign [iterm_point [$leaf findITerm Y]] lx ly
+        set distance [expr {abs($x - $lx) + abs($y - $ly)}]
+        if {$nearest eq "" || $distance < $nearest_distance} {
+          set nearest $leaf
+          set nearest_distance $distance
+        }
+      }
+      $iterm disconnect
+      $iterm connect [[$nearest findITerm Y] getNet]
+      puts [format "Moved %s/%s from trunk net %s to leaf buffer %s, %.1f um away" \
+        [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$net getName] \
+        [$nearest getName] [dbu_to_um $nearest_distance]]
+      incr moved
+    }
+  }
+  puts "Moved $moved registers from trunk nets to leaf buffers"
+  return $moved
+}
+
 # The latency balancer pads the shallower branches with delay buffers, and
 # branches that share a padded trunk come out late: in the placed block of
 # this flow the output register's gate sat behind the seven delay buffers of

@@ -43,8 +43,9 @@ clock_tree_synthesis \
   -distance_between_buffers 60 \
   -repair_clock_nets
 
-# ==== Late branches ====
+# ==== Stray registers and late branches ====
 
+lower_trunk_sinks $block core_clk
 trim_late_branches $block 10 60
 estimate_parasitics -placement
 
