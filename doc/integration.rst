@@ -127,20 +127,23 @@ gates whose test enable is ``scan_en``. The budgets of section 2.2 count
 from the block's mean register clock arrival, so the chip's clock skew
 between that arrival and its own registers at the ports comes out of them.
 The clock tree arcs of the timing models (section 7) give the block's
-insertion delay at each corner. The insertion delay of the routed block in
-run 09, from the clock pin to the register clock pins with the 5% late
-derate, is given below for the chip's tree.
+insertion delay at each corner. The insertion delay of the routed, recovered
+block in run 10, from the clock pin to the register clock pins with the 5%
+late derate, as ``flow/scripts/clock_report.tcl`` reads it from the
+extracted block one corner a session, is given below for the chip's tree.
 
 ======  ==================  ==================  ==============
 Corner  Mean (ps)           Range (ps)          Spread (ps)
 ======  ==================  ==================  ==============
-SS      323.4               307.8 to 377.2      69.4
-TT      247.5               237.9 to 289.2      51.3
-FF      204.8               198.0 to 243.1      45.0
+SS      350.8               333.8 to 373.4      39.6
+TT      268.1               251.6 to 291.0      39.4
+FF      221.5               205.4 to 244.4      39.1
 ======  ==================  ==================  ==============
 
-The spread at SS exceeds the 60 ps of the physical plan. It comes from the
-ramp gate's 24 registers, 54 ps after the mean, and is listed as open.
+The spread is within the 60 ps of the physical plan at every corner. The
+latest registers are the ramp gate's 24, 23 ps after the mean at SS. The
+five SRAM clock pins lie within 12 ps of the registers' mean arrival
+(late and early) at SS.
 
 3.2 Reset
 ---------
@@ -216,7 +219,7 @@ Feed points                    112 on VDD, 116 on VSS
 SRAM power in the analysis     1.5 mW in each fakeram7_256x34, 1.0 mW in the
                                fakeram7_128x64
 Static IR drop in the block    at most 2% of the supply on each net (budget);
-                               1.64% (11.5 mV) in run 09
+                               1.64% (11.5 mV) in run 10
 =============================  ====================================================
 
 5. Routing layers and blockages
@@ -281,7 +284,12 @@ The views are built by ``make views`` from the recovered block's database
 into ``build/flow/views``. Every text view begins with a comment line that
 names its generator, ``flow/scripts/views.tcl``, and the database by file
 name and content hash. A rebuild of the same database gives the same files.
-The views are listed below.
+The LEF abstract and the three timing models are also committed under
+``views/``, and the recovered variant's sign-off holds each committed file
+to the one just built (``[[rebuilt]]``: the same text, Liberty figures
+within 1% or 0.5 ps), so the committed views are those of the signed-off
+block. Netlists, GDS and SPEF are not committed. The views are listed
+below.
 
 ==========================  ===========================================================
 File                        Content
@@ -329,7 +337,10 @@ missing corners.
 The weaknesses known at delivery are listed below.
 
 - The gate-level simulations have no delays.
-- Hold at FF has about 2 ps of margin (2.2 ps in run 09).
-- The clock skew at SS is 69.4 ps against the physical plan's 60 ps.
+- Hold at FF has about 4 ps of margin (3.9 ps in run 10).
+- The clock tree is balanced on placement estimates. Between the estimate
+  and the routed block the lane gate's branch moves about 25 ps earlier
+  against the ramp gate's (run 09's databases); the routed spread stays
+  within 40 ps.
 - An ECO that must add cells costs a second full detailed route on the
   router version in use.

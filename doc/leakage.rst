@@ -14,8 +14,9 @@ Taupo-DTM is signed off twice from one layout. The base block
 (``taupo_dtm-base``) is the routed, repaired and filled block. The recovered
 block (``taupo_dtm-recovered``) is the base block after a threshold swap
 that moves no cell, changes no wire and keeps every cell of the clock
-network. It is the block delivered. The figures below come from run 09,
-``make signoff`` from a clean checkout of commit e529d69. Leakage and the
+network. It is the block delivered. The figures below come from run 10,
+``make signoff`` from a clean checkout of commit 824efbd, whose databases
+the release run 11 signed off again. Leakage and the
 threshold mix were read by ``flow/scripts/leakage.tcl`` on that run's two
 databases. Cell counts and areas leave out fill, decaps and taps, and their
 leakage is counted under their flavour.
@@ -29,10 +30,10 @@ on at most 28% of the cells and RVT on at least 30%.
 ==========  ===============  ===============  ===============  ===============
 Flavour     Base cells       Base area        Recovered cells  Recovered area
 ==========  ===============  ===============  ===============  ===============
-RVT         54,429 (61.7%)   7,271.0 um2      73,197 (83.0%)   9,551.5 um2
-LVT         15,327 (17.4%)   1,838.1 um2      13,751 (15.6%)   1,830.5 um2
-SLVT        18,463 (20.9%)   2,444.2 um2      1,271 (1.4%)     171.4 um2
-Total       88,219           11,553.3 um2     88,219           11,553.4 um2
+RVT         54,511 (61.7%)   7,277.0 um2      73,410 (83.1%)   9,580.8 um2
+LVT         15,327 (17.4%)   1,838.1 um2      13,802 (15.6%)   1,833.1 um2
+SLVT        18,463 (20.9%)   2,444.2 um2      1,089 (1.2%)     145.4 um2
+Total       88,301           11,559.3 um2     88,301           11,559.3 um2
 ==========  ===============  ===============  ===============  ===============
 
 3. Leakage
@@ -46,16 +47,16 @@ by the swap. The total at TT is therefore marked as an estimate.
 ================================  ==========  ==========  ==========  ==========
 Part                              Base TT     Recov. TT   Base SS     Recov. SS
 ================================  ==========  ==========  ==========  ==========
-RVT cells                         0.0056 mW   0.0075 mW   0.0767 mW   0.1025 mW
+RVT cells                         0.0056 mW   0.0075 mW   0.0767 mW   0.1028 mW
 LVT cells                         0.0165 mW   0.0144 mW   0.1608 mW   0.1415 mW
-SLVT cells                        0.1774 mW   0.0124 mW   1.0812 mW   0.0759 mW
-Standard cells                    0.1995 mW   0.0342 mW   1.3186 mW   0.3198 mW
+SLVT cells                        0.1774 mW   0.0105 mW   1.0812 mW   0.0645 mW
+Standard cells                    0.1995 mW   0.0323 mW   1.3187 mW   0.3087 mW
 SRAMs (typical view, estimate)    0.6445 mW   0.6445 mW   0.6445 mW   0.6445 mW
-Total (estimate)                  0.8440 mW   0.6787 mW   1.9631 mW   0.9643 mW
+Total (estimate)                  0.8440 mW   0.6768 mW   1.9632 mW   0.9532 mW
 ================================  ==========  ==========  ==========  ==========
 
-The recovery lowers the standard cells' leakage at TT by 82.9% and the
-block's by 19.6%. At SS the standard cells fall by 75.7%.
+The recovery lowers the standard cells' leakage at TT by 83.8% and the
+block's by 19.8%. At SS the standard cells fall by 76.6%.
 
 4. Recovery
 ===========
@@ -67,34 +68,34 @@ batch LVT cells are tried in RVT and SLVT cells in RVT, and the SLVT cells
 that do not fit there are tried in LVT. Every cell whose own pins fall below
 20 ps of setup slack at SS gets its flavour back, and a cell put back is not
 tried again. The margin is derived in the physical implementation document,
-section 10.1. The batches of run 09 are given below, with the cells moved
+section 10.1. The batches of run 10 are given below, with the cells moved
 to RVT from either flavour in one column.
 
 ==========  ============  ============  ====================
 Threshold   To RVT        SLVT to LVT   Setup WNS after (SS)
 ==========  ============  ============  ====================
-200 ps      10,555        27            +21.1 ps
-150 ps      5,772         3,120         +20.3 ps
-100 ps      1,885         4,237         +20.4 ps
-70 ps       389           1,975         +20.4 ps
-50 ps       141           826           +20.1 ps
-35 ps       26            197           +20.1 ps
-20 ps       0             20            +20.1 ps
+200 ps      10,657        116           +22.2 ps
+150 ps      5,750         3,118         +20.5 ps
+100 ps      1,924         4,176         +20.2 ps
+70 ps       409           2,009         +20.1 ps
+50 ps       139           814           +20.1 ps
+35 ps       20            194           +20.1 ps
+20 ps       0             19            +20.1 ps
 ==========  ============  ============  ====================
 
-In all, 11,978 cells went from LVT to RVT, 6,790 from SLVT to RVT and
-10,402 from SLVT to LVT. The 576 cells of the clock network kept their
+In all, 11,971 cells went from LVT to RVT, 6,928 from SLVT to RVT and
+10,446 from SLVT to LVT. The 576 cells of the clock network kept their
 flavour, and no scan enable driver needed its flavour back for slew.
 
 5. Timing at the final mix
 ==========================
 
-The sign-off of ``taupo_dtm-recovered`` in run 09 gave the figures below.
+The sign-off of ``taupo_dtm-recovered`` in run 10 gave the figures below.
 The base block's are given for comparison.
 
 ======================  ===================  ===================
 Figure                  Base                 Recovered
 ======================  ===================  ===================
-Setup WNS, func, SS     +43.1 ps             +20.1 ps
-Hold WNS, FF            +2.1 ps              +2.2 ps
+Setup WNS, func, SS     +46.0 ps             +20.1 ps
+Hold WNS, FF            +3.9 ps              +3.9 ps
 ======================  ===================  ===================

@@ -245,7 +245,9 @@ buffers is therefore moved to the nearest leaf buffer below that same net
 (a buffer whose loads are all sinks), so it keeps its clock gate. On run
 09's placed block this moved that one register, 7.5 um, and the range of
 register arrivals in the placement estimate at SS fell from 60.1 ps to
-50.0 ps.
+50.0 ps. In run 10, the first full run with this step, it again moved
+that one register, and the routed skew was 39.6 ps at SS, 39.4 ps at TT
+and 39.1 ps at FF (69.4, 51.3 and 45.0 ps in run 09).
 
 After the tree, the latency balancer's delay chains leave some branches
 late, since branches that share a padded trunk take its full delay (the
@@ -490,8 +492,8 @@ The margin of 20 ps covers the difference between the flow's timing and the
 sign-off timing of the same layout. Both extract the routed wires with the
 platform's rules and time with 5% OCV, but the flow reads its own SPEF with
 both corners loaded and sign-off extracts and times one corner a session.
-In runs 07 to 09 the two readings of setup at SS agreed within 0.1 ps
-(+20.1 ps in both after recovery in run 09), and the placement estimate had
+In runs 07 to 10 the two readings of setup at SS agreed within 0.1 ps
+(+20.1 ps in both after recovery in runs 09 and 10), and the placement estimate had
 differed from routed timing by up to 30 ps before the extraction was moved
 to a child session. The 20 ps keep the recovered block clear of that
 estimate error should it return, and leave the uncertainty of 27 ps in the
@@ -507,7 +509,9 @@ constraints untouched.
 corner. Both variants meet the same limits. The project's own checks run on
 the recovered block beside them and are listed below. Each of them that fails
 must stand in ``signoff/pending`` under its own name, and a listed check that
-passes is an error.
+passes is an error. The hand-off views are built from the recovered block
+before its sign-off starts, and that sign-off holds the LEF abstract and the
+three timing models committed under ``views/`` to them (``[[rebuilt]]``).
 
 ====================  ==========================================================
 Check                 Holds

@@ -30,4 +30,6 @@ Run   Design                          Stage        WNS (ps)   TNS (ps)   Hold   
 08    311833e, clean checkout         sign-off     +20.2      0.0        +2.5      0         0     87,872      11,536 cells
 09    e529d69, clean, base            sign-off     +43.1      0.0        +2.1      0         0     88,219      11,553 cells
 09    e529d69, clean, recovered       sign-off     +20.1      0.0        +2.2      0         0     88,219      11,553 cells
+10    824efbd, clean, base            sign-off     +46.0      0.0        +3.9      0         0     88,301      11,559 cells
+10    824efbd, clean, recovered       sign-off     +20.1      0.0        +3.9      0         0     88,301      11,559 cells
 ====  ==============================  ===========  =========  =========  ========  ========  ====  ==========  =================

@@ -89,8 +89,8 @@ set limit_sram $::env(CLOCK_SRAM_LIMIT)
 set passed 1
 
 puts [format "Corner %s, %d registers" $corner [dict get $stats count]]
-puts [format "  insertion delay  %7.1f to %7.1f ps late, mean %.1f ps" \
-  [dict get $stats late_first] [dict get $stats latest] $mean]
+puts [format "  insertion delay  %7.1f to %7.1f ps late, mean %.1f ps late, %.1f ps late and early" \
+  [dict get $stats late_first] [dict get $stats latest] [dict get $stats late_mean] $mean]
 puts [format "  skew             %7.1f ps (limit %s)" $skew $limit_skew]
 if {$skew > $limit_skew} {
   set passed 0
@@ -105,7 +105,7 @@ foreach entry [concat [lrange $by_late 0 4] [lrange $by_late end-4 end]] {
 
 set record [dict create corner $corner registers [dict get $stats count] \
   insertion_min_ps [dict get $stats late_first] insertion_max_ps [dict get $stats latest] \
-  insertion_mean_ps $mean skew_ps $skew]
+  insertion_mean_ps $mean insertion_late_mean_ps [dict get $stats late_mean] skew_ps $skew]
 puts "  SRAM clock pins against the register mean (limit $limit_sram ps)"
 foreach entry $srams {
   lassign $entry name late early

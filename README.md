@@ -12,78 +12,69 @@ clocked by `core_clk` at 1.125 GHz (889 ps), with five SRAMs
 
 ![Routed block](runs/routed.png)
 
-The routed block above is the recovered block of run 09: lane 0 and its two
+The routed block above is the recovered block of run 10: lane 0 and its two
 curve SRAMs in the north half, lane 1 in the south half, the metadata SRAM
 in the north-west, pixels entering on the west edge and leaving on the
 east.
 
 ## Status
 
-Both variants of the block are **signed off** by run 09:
-`SIGNOFF PASS taupo_dtm-base` (28 checks passed) and
-`SIGNOFF PASS taupo_dtm-recovered` (29 checks passed, the frozen table
-against the base database among them). `signoff/pending` lists no sign-off
-item. Run 09 was `make signoff SIGNOFF_ARGS=--record` in a fresh clone with
-an empty build folder and the default settings. The clone was made of
-commit 69edde8 and fast-forwarded to e529d69 before its clock tree stage
-ran (the three commits differ only in the clock tree scripts), so every
-stage that ran read the files of e529d69; the record in `runs/` gives the
-order of events.
+Both variants of the block are **signed off** by run 10, `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone of commit 824efbd with an empty
+build folder and the default settings: `SIGNOFF PASS taupo_dtm-base` (28
+checks passed) and `SIGNOFF PASS taupo_dtm-recovered` (29 checks passed,
+the frozen table against the base database among them). All ten of the
+project's own checks passed, each with its planted faults refused, and
+`signoff/pending` is empty. `make` exited 2 in that run only because
+`clock_report` was still listed as pending there while it passed; the row
+is removed since.
 
-Open:
+Closed since run 09: the clock skew (39.6 ps at SS against the physical
+plan's 60 ps, from 69.4 ps; one register had hung on a trunk net of the
+clock tree a leaf stage early, and the clock tree stage now moves such
+registers to a leaf buffer), and the leakage own check, which now runs
+through `make signoff` and passes. The hand-off views (LEF abstract and
+Liberty at SS, TT and FF) are committed under `views/`, and the recovered
+variant's sign-off holds them to the ones it builds (`[[rebuilt]]`).
 
-- Own check `clock-report`: the clock skew at SS on the routed block is
-  69.4 ps against the physical plan's 60 ps (TT 51.3 ps, FF 45.0 ps). The
-  ramp gate's 24 registers arrive 54 ps after the mean, although the clock
-  tree stage had brought them within 10 ps of it in its placement estimate.
-  Listed in `signoff/pending`. Every clock transition passes (51.4 ps at SS,
-  48.2 ps at TT, against 90 and 60 ps).
-- Own check `leakage` failed in run 09 on its own comparison line, after
-  its readings were written. The line is fixed (commit f7224d1) and was run
-  by hand on run 09's databases, where it passes; the check has not yet run
-  through `make signoff`.
-- Because of those two own checks `make` exited 2 in run 09. No
-  `make signoff` from a clean checkout of the current commit has run, and
-  release 1.0 (committed views under `[[rebuilt]]`, the release run) is not
-  done.
+Open: nothing in the sign-off or the own checks. Weaknesses that stay are
+listed below the table.
 
-The figures below are from run 09 (commit e529d69, `NUM_CORES=12`).
+The figures below are from run 10 (commit 824efbd, `NUM_CORES=12`).
 `make ci` passed through `.ci/run` under `env -i` in a fresh clone of commit
-9647f6f in 22 min 47 s with the default split of 5 cores for the function
-checks and 10 for the flow (function checks 2 min 52 s; floorplan check 85
-of 85 with its planted faults refused; `--early` passed). The commits after
-it change only `runs/`, the README and documents.
+72689a2 in 24 min 41 s with the default split of 5 cores for the function
+checks and 10 for the flow.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS, func | 889 ps, WNS >= 0 | +20.1 ps recovered, +43.1 ps base, TNS 0 | run 09, sign-off |
-| Setup at FF, and in shift mode | WNS >= 0 | met (shift +2,330 ps at SS) | run 09, sign-off |
-| Hold at FF, func and shift | >= 0 | +2.2 ps recovered, +2.1 ps base | run 09, sign-off |
-| Clock-pin slew at TT | <= 60 ps | 36.4 ps worst | run 09, sign-off |
-| Port registers against the mean arrival | within 5% of the period or 30 ps | 19.5 ps | run 09, sign-off |
-| Clock net transitions, every pin | 90 ps at SS, 60 ps at TT (physical plan) | 51.4 ps, 48.2 ps | run 09, `clock_report.tcl` |
-| Clock skew at the registers | 60 ps (physical plan) | 69.4 ps SS (open), 51.3 ps TT, 45.0 ps FF | run 09, `clock_report.tcl` |
-| Routing | no DRC, LVS or router marker | DRC, LVS and routing pass | run 09, sign-off |
-| Static IR drop | <= 2% per rail | 1.64% (11.5 mV), fed at the M8 crossings | run 09, sign-off |
-| Power, workload at 889 ps | reported | 44.2 mW recovered, 45.3 mW base, at TT | run 09, sign-off |
-| Leakage at TT, standard cells | reported | 0.1995 mW base, 0.0342 mW recovered (82.9% less) | run 09, `leakage.tcl` by hand |
-| Leakage at TT, SRAMs | reported | 0.6445 mW (typical view, estimate) | run 09, `leakage.tcl` by hand |
-| Vt mix, recovered | SLVT <= 28%, RVT >= 30% | SLVT 1.4%, RVT 83.0% (base 20.9%, 61.7%) | run 09, `vt_mix.tcl` |
-| Scan | 8 chains, shift through each | all 8 shift (1,053 or 1,054 flops) | run 09, `make scan-shift` |
+| Clock, setup at SS, func | 889 ps, WNS >= 0 | +20.1 ps recovered, +46.0 ps base, TNS 0 | run 10, sign-off |
+| Setup at FF, and in shift mode | WNS >= 0 | met (shift +2,331 ps at SS) | run 10, sign-off |
+| Hold at FF, func and shift | >= 0 | +3.9 ps recovered and base | run 10, sign-off |
+| Clock-pin slew at TT | <= 60 ps | 39.7 ps worst | run 10, sign-off |
+| Port registers against the mean arrival | within 5% of the period or 30 ps | 15.7 ps | run 10, sign-off |
+| Clock net transitions, every pin | 90 ps at SS, 60 ps at TT (physical plan) | 53.5 ps, 50.1 ps | run 10, `clock_report.tcl` |
+| Clock skew at the registers | 60 ps (physical plan) | 39.6 ps SS, 39.4 ps TT, 39.1 ps FF | run 10, `clock_report.tcl` |
+| Routing | no DRC, LVS or router marker | DRC, LVS and routing pass | run 10, sign-off |
+| Static IR drop | <= 2% per rail | 1.64% (11.5 mV), fed at the M8 crossings | run 10, sign-off |
+| Power, workload at 889 ps | reported | 44.2 mW recovered, 45.3 mW base, at TT | run 10, sign-off |
+| Leakage at TT, standard cells | reported | 0.1995 mW base, 0.0323 mW recovered (83.8% less) | run 10, `leakage.tcl` |
+| Leakage at TT, SRAMs | reported | 0.6445 mW (typical view, estimate) | run 10, `leakage.tcl` |
+| Vt mix, recovered | SLVT <= 28%, RVT >= 30% | SLVT 1.2%, RVT 83.1% (base 20.9%, 61.7%) | run 10, `vt_mix.tcl` |
+| Scan | 8 chains, shift through each | all 8 shift (1,053 or 1,054 flops) | run 10, `make scan-shift` |
 | Throughput | 2 pixels per cycle | 2.0 | bench `test=workload` |
 | Latency | <= 24 cycles | 17 cycles | bench `test=workload` |
 | Table rebuild | <= 20,000 cycles | 9,232 (13,993 worst-case builder count) | bench `test=workload` |
 | Coverage | 90% of lines and branches | 98.9% lines, 98.1% branches | sign-off coverage, in CI |
-| Outline | about 1.6:1, 56% starting utilization, die <= 24,923 um2 | 198.936 x 125.280 um die (24,922.7 um2), 194.616 x 120.960 um core | run 09, floorplan |
-| Size | about 83,000 synthesized cells, at most 100,000 | 82,980 synthesized, 88,219 placed and routed without fill | run 09, sign-off |
+| Outline | about 1.6:1, 56% starting utilization, die <= 24,923 um2 | 198.936 x 125.280 um die (24,922.7 um2), 194.616 x 120.960 um core | run 10, floorplan |
+| Size | about 83,000 synthesized cells, at most 100,000 | 82,980 synthesized, 88,301 placed and routed without fill | run 10, sign-off |
 
-Known weaknesses: hold at FF has about 2 ps of margin. The gate-level
+Known weaknesses: hold at FF has about 4 ps of margin. The gate-level
 simulations have no delays. The SRAMs' leakage and every SRAM arc at SS and
-FF rest on their typical-only view. An ECO that must add cells costs a
-second full detailed route on this router version; in runs 07 to 09 the
-routed block needed none. The clock tree stage's placement estimate and the
-routed clock differ by up to about 50 ps on single branches, which the
-late-branch trim cannot see.
+FF rest on their typical-only view. An ECO that adds cells costs a second
+detailed route (21 minutes in run 10, which added 33 hold buffers). The
+clock tree is balanced on placement estimates, and between the estimate and
+the routed block single branches move by up to about 25 ps against each
+other (run 09's databases).
 
 ## RTL freeze
 
@@ -118,7 +109,7 @@ platform in `$FLOW_HOME`, OpenROAD, Yosys, KLayout with its Python module
 | `make synth` | ORFS synthesis into `build/flow/results/1_synth.v` |
 | `make place` | floorplan, power grid, scan swap, global placement, scan stitching, repair, detailed placement and reports |
 | `make cts grt route eco final recover` | clock tree, global route, detailed route, ECO, fill (the base block) and the leakage recovery swap (the recovered block), each saving a database |
-| `make views` | GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF and SDC of the recovered block, into `build/flow/views/` |
+| `make views` | GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF and SDC of the recovered block, into `build/flow/views/`; the LEF and Liberty files are also committed under `views/` |
 | `make own-checks` | floorplan, Vt mix, leakage, clock skew, IR feed points, scan shift and reset simulations, each with its planted fault where it has one |
 | `python3 tests/gen_cases.py` | regenerates the bench's stimulus and expected beats from the model |
 
@@ -137,5 +128,8 @@ database and runs again only when the content of its inputs changes.
 - `doc/design_review.rst`: review findings and the tests that cover them.
 - `doc/verification.rst`: bench runs, figures, mutants, coverage and the
   gate-level simulations.
+- `views/`: the LEF abstract and the Liberty models at SS, TT and FF of
+  the recovered block, generated by `flow/scripts/views.tcl` (`make views`),
+  each naming its generator and database in its first line.
 - `runs/`: the table of runs, a record of each run that decided something,
   the layout pictures and report excerpts.
