@@ -32,4 +32,6 @@ Run   Design                          Stage        WNS (ps)   TNS (ps)   Hold   
 09    e529d69, clean, recovered       sign-off     +20.1      0.0        +2.2      0         0     88,219      11,553 cells
 10    824efbd, clean, base            sign-off     +46.0      0.0        +3.9      0         0     88,301      11,559 cells
 10    824efbd, clean, recovered       sign-off     +20.1      0.0        +3.9      0         0     88,301      11,559 cells
+11    521b6e0, release 1.0, base      release      +46.0      0.0        +3.9      0         0     88,301      11,559 cells
+11    521b6e0, release 1.0, recov.    release      +20.1      0.0        +3.9      0         0     88,301      11,559 cells
 ====  ==============================  ===========  =========  =========  ========  ========  ====  ==========  =================

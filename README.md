@@ -19,6 +19,17 @@ east.
 
 ## Status
 
+**Release 1.0 is commit 521b6e0** (tag `release-1.0`). `make signoff
+SIGNOFF_ARGS=--record` from a clean checkout of that commit (run 11) ended
+with exit 0: `SIGNOFF PASS taupo_dtm-base`, `SIGNOFF PASS
+taupo_dtm-recovered` (the committed views held to the built ones among its
+checks) and all ten own checks passed. `signoff run signoff/taupo_dtm.toml
+--release` then gave `SIGNOFF PASS` for both variants, with nothing open and
+the record check passing against `runs/signoff.csv`. The checkout reused
+run 10's build folder, whose content stamps found every flow stage's inputs
+unchanged, so the databases and GDS files signed off are run 10's; the
+record in `runs/` gives the details.
+
 Both variants of the block are **signed off** by run 10, `make signoff
 SIGNOFF_ARGS=--record` in a fresh clone of commit 824efbd with an empty
 build folder and the default settings: `SIGNOFF PASS taupo_dtm-base` (28
@@ -40,7 +51,8 @@ variant's sign-off holds them to the ones it builds (`[[rebuilt]]`).
 Open: nothing in the sign-off or the own checks. Weaknesses that stay are
 listed below the table.
 
-The figures below are from run 10 (commit 824efbd, `NUM_CORES=12`).
+The figures below are from run 10 (commit 824efbd, `NUM_CORES=12`), and
+run 11 on release 1.0 read them again unchanged.
 `make ci` passed through `.ci/run` under `env -i` in a fresh clone of commit
 72689a2 in 24 min 41 s with the default split of 5 cores for the function
 checks and 10 for the flow.
