@@ -54,8 +54,8 @@ listed below the table.
 The figures below are from run 10 (commit 824efbd, `NUM_CORES=12`), and
 run 11 on release 1.0 read them again unchanged.
 `make ci` passed through `.ci/run` under `env -i` in a fresh clone of commit
-72689a2 in 24 min 41 s with the default split of 5 cores for the function
-checks and 10 for the flow.
+744e86c in 17 min 16 s with the default split of 5 cores for the function
+checks (2 min 8 s) and 10 for the flow.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
