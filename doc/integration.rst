@@ -282,33 +282,50 @@ at up to 200 MHz (5 ns), with the budgets of section 2.2. In ``func``,
 
 The views are built by ``make views`` from the recovered block's database
 into ``build/flow/views``. Every text view begins with a comment line that
-names its generator, ``flow/scripts/views.tcl``, and the database by file
-name and content hash. A rebuild of the same database gives the same files.
-The LEF abstract and the three timing models are also committed under
-``views/``, and the recovered variant's sign-off holds each committed file
-to the one just built (``[[rebuilt]]``: the same text, Liberty figures
-within 1% or 0.5 ps), so the committed views are those of the signed-off
-block. Netlists, GDS and SPEF are not committed. The views are listed
-below.
+names its generator, ``flow/scripts/views.tcl``, and the flow stage it was
+built from, ``7_recovered``. The database's content hash is written beside
+them in ``origin.txt`` and quoted in the run record. A rebuild of the same
+database gives the same files.
 
-==========================  ===========================================================
-File                        Content
-==========================  ===========================================================
-``taupo_dtm.gds``           layout of the recovered block, a copy of the flow's GDS
-``taupo_dtm.lef``           abstract (OpenROAD ``write_abstract_lef``) with the signal
-                            pins on their layers, the M7 supply straps as pins ``VDD``
-                            and ``VSS`` and the obstructions of section 5
-``taupo_dtm_ss.lib``        timing model at SS, 0.63 V, 100 C
-``taupo_dtm_tt.lib``        timing model at TT, 0.70 V, 25 C
-``taupo_dtm_ff.lib``        timing model at FF, 0.77 V, 0 C
-``taupo_dtm.v``             gate-level netlist
-``taupo_dtm_pg.v``          gate-level netlist with the supply pins
-``taupo_dtm_ss.spef``       routed parasitics, one file for each corner name
+A clean rebuild of the block from the RTL repeats the synthesis, placement,
+clock tree and global route exactly, but not the detailed route (Taupo-DTM
+Physical Implementation, section 9.1). Only the LEF abstract, which holds
+the outline, the pins and whole-layer obstructions and no routed detail, is
+the same after every clean rebuild. It alone is committed, under
+``views/``, and the recovered variant's sign-off holds it to the one just
+built (``[[rebuilt]]``: the same text). The timing models follow the routed
+wires and the ECO: two clean rebuilds of release 1.0 gave port constraints
+1 to 2 ps apart and an input capacitance 1.7% apart, beyond the 1% or
+0.5 ps within which ``[[rebuilt]]`` holds Liberty. They are therefore taken
+from the build that made the GDS, netlists and SPEF they describe, and are
+not committed. Where each view comes from is given below.
+
+==========================  ================================================  ==========================
+File                        Content                                           Where
+==========================  ================================================  ==========================
+``taupo_dtm.gds``           layout of the recovered block, a copy of the      build
+                            flow's GDS
+``taupo_dtm.lef``           abstract (OpenROAD ``write_abstract_lef``) with   committed under ``views/``
+                            the signal pins on their layers, the M7 supply    and built
+                            straps as pins ``VDD`` and ``VSS`` and the
+                            obstructions of section 5
+``taupo_dtm_ss.lib``        timing model at SS, 0.63 V, 100 C                 build
+``taupo_dtm_tt.lib``        timing model at TT, 0.70 V, 25 C                  build
+``taupo_dtm_ff.lib``        timing model at FF, 0.77 V, 0 C                   build
+``taupo_dtm.v``             gate-level netlist                                build
+``taupo_dtm_pg.v``          gate-level netlist with the supply pins           build
+``taupo_dtm_ss.spef``       routed parasitics, one file for each corner name  build
 ``taupo_dtm_tt.spef``
 ``taupo_dtm_ff.spef``
-``taupo_dtm_func.sdc``      constraints of ``func``
-``taupo_dtm_shift.sdc``     constraints of ``shift``
-==========================  ===========================================================
+``taupo_dtm_func.sdc``      constraints of ``func``                           build
+``taupo_dtm_shift.sdc``     constraints of ``shift``                          build
+``origin.txt``              content hash of the database the views come from  build
+==========================  ================================================  ==========================
+
+A view marked "build" is written into ``build/flow/views`` by ``make views``
+(or ``make signoff``) of the same build that made the GDS, and must be taken
+from that build together with the GDS, since the timing models, netlists
+and SPEF describe that layout and no other.
 
 The timing models are written by OpenSTA (``write_timing_model``), one
 corner a session with only that corner's Liberty loaded, from the routed

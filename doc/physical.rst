@@ -445,6 +445,29 @@ rest to the routed wires. Detailed route runs for at most 64 iterations.
 Every OpenROAD stage runs with ``NUM_CORES`` threads, 12 by default, since
 the router's result depends on the thread count.
 
+9.1 Repeatability
+-----------------
+
+A clean rebuild of release 1.0 (commit 521b6e0) with an empty build folder
+on a second machine of the same kind, at the default 12 threads, gave the
+same global route as run 10 (17.24% congestion, 867 hold buffers, setup
++10.23 ps and +8.16 ps at the two corners), and a different detailed route:
+22,040, 2,669, 1,934, 49, 3, 3 and 0 violations in its iterations against
+run 10's 22,080, 2,705, 1,894, 43, 3, 3 and 0. From there the ECO changed
+108 cells against 83, and the signed-off figures moved within the record
+check's tolerance (2% of each figure, 2% of the period for a slack):
+setup +41.15 ps against +46.0 ps on the base block, hold +4.30 ps against
++3.9 ps. The LEF abstract differed only in its first line, which then
+named the database's hash. The three timing models differed in 25 to 46
+entries, by up to 2 ps, beyond the 1% or 0.5 ps of ``[[rebuilt]]``.
+
+What a clean rebuild therefore repeats exactly is everything up to and
+including the global route, and the LEF abstract, whose first line now
+names the generator and the source stage and no hash. The detailed route,
+the ECO and every figure read from the routed block repeat only within the
+record check's tolerance, and the timing models are built with the block
+and not committed (Taupo-DTM Integration Datasheet, section 7).
+
 10. ECO and final views
 =======================
 
@@ -510,8 +533,10 @@ corner. Both variants meet the same limits. The project's own checks run on
 the recovered block beside them and are listed below. Each of them that fails
 must stand in ``signoff/pending`` under its own name, and a listed check that
 passes is an error. The hand-off views are built from the recovered block
-before its sign-off starts, and that sign-off holds the LEF abstract and the
-three timing models committed under ``views/`` to them (``[[rebuilt]]``).
+before its sign-off starts, and that sign-off holds the LEF abstract
+committed under ``views/`` to the one just built (``[[rebuilt]]``). The
+timing models are not committed, since they follow the detailed route,
+which a clean rebuild does not repeat exactly (section 9.1).
 
 ====================  ==========================================================
 Check                 Holds

@@ -14,20 +14,10 @@ start  = "build/flow/results/6_final.odb"
 keep   = ["logic", "placement", "clock_tree", "pins", "outline"]
 layers = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "V1", "V2", "V3", "V4", "V5", "V6"]
 
-# Hand-off views, committed under views/ and held to the ones that make views
-# builds from this block.
+# The LEF abstract is committed under views/ and held to the one that make
+# views builds from this block. A clean rebuild repeats the abstract exactly,
+# but not the detailed route, so the timing models, netlists and SPEF are
+# built by make views beside the GDS and are not committed.
 [[rebuilt]]
 committed = "views/taupo_dtm.lef"
 built     = "build/flow/views/taupo_dtm.lef"
-
-[[rebuilt]]
-committed = "views/taupo_dtm_ss.lib"
-built     = "build/flow/views/taupo_dtm_ss.lib"
-
-[[rebuilt]]
-committed = "views/taupo_dtm_tt.lib"
-built     = "build/flow/views/taupo_dtm_tt.lib"
-
-[[rebuilt]]
-committed = "views/taupo_dtm_ff.lib"
-built     = "build/flow/views/taupo_dtm_ff.lib"

@@ -1,4 +1,4 @@
-# Written by flow/scripts/views.tcl from 7_recovered.odb, sha256 6e6843d4cf83e323
+# Written by flow/scripts/views.tcl from the flow stage 7_recovered
 VERSION 5.8 ;
 BUSBITCHARS "[]" ;
 DIVIDERCHAR "/" ;

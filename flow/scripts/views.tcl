@@ -16,13 +16,21 @@ set corners  {SS slow TT typical FF fast}
 
 # ==== Origin line ====
 
-# Every text view starts with the generator and the database it came from,
-# named by file name and content hash, so that a rebuild of the same
-# database gives the same bytes wherever the build folder lies.
-set db_hash [lindex [exec sha256sum $db_path] 0]
-set origin "Written by flow/scripts/views.tcl from [file tail $db_path], sha256 [string range $db_hash 0 15]"
+# Every text view starts with its generator and the flow stage it was built
+# from. The database's content hash is not in the views, since a clean
+# rebuild repeats the abstract exactly but not the detailed route (see
+# Taupo-DTM Physical Implementation, section 9.1); it goes into origin.txt
+# beside the views, for the run record.
+set stage [file rootname [file tail $db_path]]
+set origin "Written by flow/scripts/views.tcl from the flow stage $stage"
 if {$estimate} {
   append origin ", placement estimates"
+}
+if {$step eq "parasitics"} {
+  set db_hash [lindex [exec sha256sum $db_path] 0]
+  set channel [open $out_dir/origin.txt w]
+  puts $channel "database [file tail $db_path] sha256 $db_hash"
+  close $channel
 }
 
 set absolute_paths [lsort -unique [list [pwd] [file normalize [pwd]] [file normalize $out_dir] \
