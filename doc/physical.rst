@@ -450,7 +450,7 @@ the router's result depends on the thread count.
 
 A clean rebuild of release 1.0 (commit 521b6e0) with an empty build folder
 on a second machine of the same kind, at the default 12 threads, gave the
-same global route as run 10 (17.24% congestion, 867 hold buffers, setup
+global route figures of run 10 (17.24% congestion, 867 hold buffers, setup
 +10.23 ps and +8.16 ps at the two corners), and a different detailed route:
 22,040, 2,669, 1,934, 49, 3, 3 and 0 violations in its iterations against
 run 10's 22,080, 2,705, 1,894, 43, 3, 3 and 0. From there the ECO changed
@@ -461,12 +461,28 @@ setup +41.15 ps against +46.0 ps on the base block, hold +4.30 ps against
 named the database's hash. The three timing models differed in 25 to 46
 entries, by up to 2 ps, beyond the 1% or 0.5 ps of ``[[rebuilt]]``.
 
-What a clean rebuild therefore repeats exactly is everything up to and
-including the global route, and the LEF abstract, whose first line now
-names the generator and the source stage and no hash. The detailed route,
-the ECO and every figure read from the routed block repeat only within the
-record check's tolerance, and the timing models are built with the block
-and not committed (Taupo-DTM Integration Datasheet, section 7).
+On one machine the detailed route does repeat. Run 12 routed run 10's
+global-routed database again at 12 threads and gave the same violations in
+every iteration and a routed database bit-identical to run 10's. The
+clock tree stage does not always repeat, however. In run 13, a clean
+rebuild on the machine of run 12, every database up to detailed placement
+was bit-identical to run 10's, and so was the clock tree stage's log up to
+its last mirroring pass, which started from the same 291,820.4 um of
+wire length and mirrored 23,412 cells against run 10's 23,407. From there
+the global route's figures differed by 0.04 ps of hold slack and 1.6 um of
+wire length, and the detailed route gave 22,041, 2,743, 1,935, 29, 3, 3
+and 0 violations in its iterations. The mirroring pass alone, run twice on
+one database, gave the same result both times, so the cause within the
+clock tree stage was not found.
+
+A clean rebuild therefore repeats exactly everything up to and including
+detailed placement, and the LEF abstract, whose first line now names the
+generator and the source stage and no hash. From the clock tree on, the
+routed block and every figure read from it repeat only within the record
+check's tolerance, even on one machine, and the timing models are built
+with the block and not committed (Taupo-DTM Integration Datasheet,
+section 7). The detailed router itself is deterministic at a fixed thread
+count from a given global route on one machine.
 
 10. ECO and final views
 =======================
