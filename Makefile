@@ -81,6 +81,18 @@ export VT_SWAP_SLACK  ?= 100
 
 PLACE_SETTINGS = $(PLACE_DENSITY) $(VT_SLVT_TARGET) $(VT_SWAP_SLACK) $(MIN_ROUTING_LAYER) $(MAX_ROUTING_LAYER) $(ASAP7_USE_VT) $(FLOW_DONT_USE)
 
+# ==== Spare cells ====
+
+# Share of the globally placed standard-cell area, grid pitch (um), width of
+# the port channels kept free (um) and the control blocks that get a second,
+# offset grid.
+export SPARE_SHARE        ?= 1.5
+export SPARE_PITCH        ?= 17.28
+export SPARE_PORT_CHANNEL ?= 10.8
+export SPARE_CONTROL      ?= u_builder u_decoder u_stream
+
+SPARE_SETTINGS = $(SPARE_SHARE) $(SPARE_PITCH) $(SPARE_PORT_CHANNEL) $(SPARE_CONTROL) $(PIN_CHANNEL) $(MACRO_HALO)
+
 # ==== Routing ====
 
 export VT_RECOVER_SLACK ?= 20
@@ -107,7 +119,8 @@ $(eval $(call stamp,floorplan,$(RESULTS)/1_synth.v flow/scripts/floorplan.tcl $(
 $(eval $(call stamp,pdn,$(RESULTS)/2_1_floorplan.odb flow/scripts/pdn.tcl $(TCL),$(M7_STRAP_PITCH) $(MACRO_HALO)))
 $(eval $(call stamp,scan_swap,$(RESULTS)/2_2_pdn.odb flow/scripts/scan_swap.tcl $(TCL),$(ASAP7_USE_VT)))
 $(eval $(call stamp,global_place,$(RESULTS)/2_3_scan.odb flow/scripts/global_place.tcl $(TCL) $(SDC),$(PLACE_SETTINGS)))
-$(eval $(call stamp,scan_stitch,$(RESULTS)/3_1_global_place.odb flow/scripts/scan_stitch.tcl $(TCL) $(SDC),$(SCAN_CHAINS)))
+$(eval $(call stamp,spares,$(RESULTS)/3_1_global_place.odb flow/scripts/spares.tcl $(TCL),$(SPARE_SETTINGS)))
+$(eval $(call stamp,scan_stitch,$(RESULTS)/3_1_spares.odb flow/scripts/scan_stitch.tcl $(TCL) $(SDC),$(SCAN_CHAINS)))
 $(eval $(call stamp,repair,$(RESULTS)/3_2_scan_stitch.odb flow/scripts/repair_design.tcl flow/scripts/vt_mix.tcl $(TCL) $(SDC),$(PLACE_SETTINGS)))
 $(eval $(call stamp,detail_place,$(RESULTS)/3_3_repair.odb flow/scripts/detail_place.tcl $(TCL) $(SDC),$(PLACE_SETTINGS)))
 $(eval $(call stamp,cts,$(RESULTS)/3_4_detail_place.odb flow/scripts/cts.tcl flow/scripts/clock_tree.tcl $(TCL) $(SDC),$(PLACE_SETTINGS)))
@@ -147,6 +160,9 @@ place: $(REPORTS)/report.done
 
 $(RESULTS)/3_1_global_place.odb: $(BUILD)/stamps/global_place.hash
 	$(OPENROAD) -log $(LOGS)/3_1_global_place.log flow/scripts/global_place.tcl
+
+$(RESULTS)/3_1_spares.odb: $(BUILD)/stamps/spares.hash
+	$(OPENROAD) -log $(LOGS)/3_1_spares.log flow/scripts/spares.tcl
 
 $(RESULTS)/3_2_scan_stitch.odb: $(BUILD)/stamps/scan_stitch.hash
 	$(OPENROAD) -log $(LOGS)/3_2_scan_stitch.log flow/scripts/scan_stitch.tcl
@@ -250,15 +266,18 @@ check-floorplan: $(RESULTS)/$(PLACED_DB)
 # A copy of the placed block gets a curve table turned by 90 degrees, the
 # metadata SRAM lowered off the north edge, scan chain 1 left open at
 # position 500, chain 3 stitched in name order, a flop of chain 6 moved into
-# chain 7 and scan_out[5] moved to the north edge. The check must refuse
-# each, and the stitch length of the six chains still traced and in
-# placement order must pass.
+# chain 7 and scan_out[5] moved to the north edge. Of the spares, one cluster
+# is moved into a curve table's pin channel, one NAND2 input is left open,
+# one XOR2 is removed and one spare flop of chain 2 is bypassed. The check
+# must refuse each, and the stitch length of the six chains still traced and
+# in placement order must pass.
 check-floorplan-fault: $(RESULTS)/$(PLACED_DB)
 	rm -rf $(BUILD)/fault && mkdir -p $(BUILD)/fault/results $(BUILD)/fault/reports
 	cp $(RESULTS)/2_3_scan.odb $(RESULTS)/$(PLACED_DB) $(BUILD)/fault/results/
-	cp $(REPORTS)/floorplan.json $(BUILD)/fault/reports/
-	$(CHECK) --build $(BUILD)/fault --placed $(PLACED_DB) --plant-fault
+	cp $(REPORTS)/floorplan.json $(REPORTS)/spares.json $(BUILD)/fault/reports/
+	$(CHECK) --build $(BUILD)/fault --placed $(PLACED_DB) --plant-fault | tee $(BUILD)/fault/plant.log
 	status=0; $(CHECK) --build $(BUILD)/fault --placed $(PLACED_DB) > $(BUILD)/fault/check.log || status=$$?; \
+	bypassed=$$(sed -n 's/.* \(spare_c[0-9]*_sdfh_[0-9]*\) bypassed.*/\1/p' $(BUILD)/fault/plant.log); \
 	grep "^FAIL" $(BUILD)/fault/check.log; \
 	grep -q "^FAIL  .* orientation  R90" $(BUILD)/fault/check.log && \
 	grep -q "^FAIL  .*u_meta_ram.* against the north edge" $(BUILD)/fault/check.log && \
@@ -266,6 +285,10 @@ check-floorplan-fault: $(RESULTS)/$(PLACED_DB)
 	grep -q "^FAIL  scan chain 3 stitch length" $(BUILD)/fault/check.log && \
 	grep -q "^FAIL  scan chain lengths within one flop" $(BUILD)/fault/check.log && \
 	grep -q "^FAIL  scan chain 5 pins on the south edge" $(BUILD)/fault/check.log && \
+	grep -q "^FAIL  spare cluster mix  cluster" $(BUILD)/fault/check.log && \
+	grep -q "^FAIL  spare clusters clear of the SRAM pin channels  cluster .* in u_pixel_pipe/u_lane_0" $(BUILD)/fault/check.log && \
+	grep -q "^FAIL  spare inputs tied within their cluster  spare_c.*_nand2_0/A" $(BUILD)/fault/check.log && \
+	test -n "$$bypassed" && grep -q "^FAIL  spare flops on the scan chains  .* on no chain: .*$$bypassed\b" $(BUILD)/fault/check.log && \
 	test $$(grep -c "^PASS  scan chain . stitch length" $(BUILD)/fault/check.log) -eq 6 && \
 	test $$status -eq 1 && echo "check-floorplan refused the planted faults"
 

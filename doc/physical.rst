@@ -309,8 +309,9 @@ of its share and comes back down the east half, walking the rows in bands of
 2.16 um in alternate directions, so that it starts near ``scan_in[i]`` and
 ends near ``scan_out[i]``. A 2-opt pass over a window of 60 flops then
 removes most of the long hops that sparse bands leave. At the current RTL
-the chains hold 1,053 or 1,054 flops, with 10.6 mm of wire between flops
-and no hop longer than 23 um. The tie cell that held ``scan_out[i]`` low in the
+the chains hold 1,068 or 1,069 flops, the 8,426 flops of the logic and the
+122 spare flops of section 12, with 10.7 mm of wire between flops and no
+hop longer than 27 um. The tie cell that held ``scan_out[i]`` low in the
 RTL is removed, and the last flop's QN drives the port. SDFH has only QN, so
 every stage inverts the shifted data. There is one clock, so no chain needs a
 lockup latch. The order of every chain is written to
@@ -343,13 +344,13 @@ over. The figures at the current outline and flop count are given below.
 Quantity                                   Value
 =========================================  ==============
 Core area A                                23,540.8 um2
-Scan flops F                               8,426
+Scan flops F                               8,548
 Chains C                                   8
 Area a chain serves, a = A/C               2,942.6 um2
-Flops a chain, n = F/C                     1,053.25
-Band height at the least length            2.90 um
-Expected length L                          2,033 um
-Bound, 1.5 L                               3,049 um
+Flops a chain, n = F/C                     1,068.5
+Band height at the least length            2.87 um
+Expected length L                          2,047 um
+Bound, 1.5 L                               3,071 um
 =========================================  ==============
 
 The floorplan check traces every chain in the database from ``scan_in[i]``
@@ -361,25 +362,26 @@ bound, which it computes from the database that it reads. In CI the check
 reads the block after scan stitching, and in ``make signoff`` the block
 after detailed placement. The lengths measured on both at the current RTL
 are given below, with the width of each chain's share (the x range of its
-flops, 24.3 um on average).
+flops after stitching, 24.1 um on average) and the spare flops it holds.
 
-=====  ======  ==========  ====================  =============================
-Chain  Flops   Share (um)  After stitching (um)  After detailed placement (um)
-=====  ======  ==========  ====================  =============================
-0      1,053   16.8        1,349                 1,366
-1      1,053   20.9        1,421                 1,452
-2      1,053   17.2        1,317                 1,350
-3      1,054   20.3        1,270                 1,323
-4      1,053   19.7        1,333                 1,395
-5      1,053   29.3        1,412                 1,463
-6      1,053   30.1        1,360                 1,421
-7      1,054   38.9        1,459                 1,518
-=====  ======  ==========  ====================  =============================
+=====  ======  ======  ==========  ====================  =============================
+Chain  Flops   Spares  Share (um)  After stitching (um)  After detailed placement (um)
+=====  ======  ======  ==========  ====================  =============================
+0      1,068   0       17.2        1,374                 1,389
+1      1,069   22      20.6        1,438                 1,471
+2      1,068   16      17.4        1,322                 1,360
+3      1,069   6       20.2        1,289                 1,349
+4      1,068   16      19.7        1,346                 1,407
+5      1,069   18      29.3        1,461                 1,514
+6      1,068   28      29.8        1,390                 1,455
+7      1,069   16      38.9        1,451                 1,512
+=====  ======  ======  ==========  ====================  =============================
 
-Every chain lies at 0.42 to 0.50 of the bound, and at 0.62 to 0.75 of L.
+Every chain lies at 0.42 to 0.49 of the bound, and at 0.63 to 0.74 of L.
 The flops gather in the logic they belong to, which shortens the bands
 against the even spread that L assumes. Detailed placement and the repair
-buffers add 17 to 62 um a chain.
+buffers add 15 to 65 um a chain. Chain 0 holds no spare flop, because its
+share lies in the west port channel, which has no spare cells.
 
 8. Threshold voltage mix
 ========================
@@ -409,6 +411,7 @@ floorplan           ``floorplan.tcl``                ``results/2_1_floorplan.odb
 power grid          ``pdn.tcl``                      ``results/2_2_pdn.odb``
 scan swap           ``scan_swap.tcl``                ``results/2_3_scan.odb``
 global placement    ``global_place.tcl``             ``results/3_1_global_place.odb``
+spare cells         ``spares.tcl``                   ``results/3_1_spares.odb``
 scan stitch         ``scan_stitch.tcl``              ``results/3_2_scan_stitch.odb``
 repair              ``repair_design.tcl``            ``results/3_3_repair.odb``
 detailed placement  ``detail_place.tcl``             ``results/3_4_detail_place.odb``
@@ -541,7 +544,8 @@ which a clean rebuild does not repeat exactly (section 9.1).
 ====================  ==========================================================
 Check                 Holds
 ====================  ==========================================================
-check-floorplan       outline, SRAM positions, pins, layers, starting utilization, scan chains
+check-floorplan       outline, SRAM positions, pins, layers, starting utilization, scan chains,
+                      spare clusters
 vt-mix-final          SLVT at most 28%, RVT at least 30% of the recovered block's cells
 leakage               TT leakage of the standard cells lower after recovery, SRAMs apart
 clock-report          skew at most 60 ps, SRAM clock within 40 ps of the mean, clock net
@@ -553,3 +557,138 @@ scan-shift-fault      refuses a bypassed, an open and a reordered chain
 reset-x               no control output (ready, valid, tuser, tlast) unknown after reset
 reset-x-fault         refuses the run without reset
 ====================  ==========================================================
+
+12. Spare cells
+===============
+
+12.1 Cluster
+------------
+
+The block carries clusters of unused gates and flip-flops, so that a logic
+fix after tape-out needs new metal and via masks only. Every cluster holds
+the same 23 cells, listed below with the tie that holds their inputs.
+
+=========  ================  =======  =====  ====
+Function   Cell              Flavour  Count  Tie
+=========  ================  =======  =====  ====
+inverter   INVx1             RVT      3      low
+buffer     BUFx2             RVT      2      low
+NAND2      NAND2x1           RVT      2      high
+NOR2       NOR2x1            RVT      2      low
+AOI21      AOI21x1           RVT      1      high
+OAI21      OAI21x1           RVT      1      low
+AOI22      AOI22x1           RVT      1      high
+OAI22      OAI22x1           RVT      1      low
+XOR2       XOR2x1            RVT      1      low
+XNOR2      XNOR2x1           RVT      1      high
+AND-OR     AO22x1            RVT      1      high
+scan flop  SDFHx1            RVT      2      low
+buffer     BUFx2             LVT      1      low
+NAND2      NAND2x1           LVT      1      high
+NOR2       NOR2x1            LVT      1      low
+tie low    TIELOx1           RVT      1
+tie high   TIEHIx1           RVT      1
+=========  ================  =======  =====  ====
+
+The ASAP7 libraries have no 2:1 multiplexer. AO22x1 with one of the
+cluster's inverters on the select serves as one (Y = D1 S + D0 S'). The
+flip-flop is SDFHx1 in RVT, the only scan flip-flop of the design. The
+cells are RVT except one buffer, one NAND2 and one NOR2 in LVT, which are
+meant for a fix on a timed path. No cell is one that ``FLOW_DONT_USE``
+bars (``*x1p*``, ``*xp*``, DFFHQx4).
+
+12.2 Count and share
+--------------------
+
+The cluster count follows from the standard-cell area of the globally
+placed block, taps and SRAMs left out, and a target of 1.5% of it. The
+derivation at the current RTL is given below.
+
+===================================================  ===========
+Quantity                                             Value
+===================================================  ===========
+Standard cells after global placement                10,999.7 um2
+Target, 1.5%                                         165.0 um2
+One cluster, 9.99 um of row at 0.27 um               2.697 um2
+Clusters, 165.0 / 2.697 rounded                      61
+Spare cells, 61 x 23                                 1,403
+Spare area                                           164.5 um2
+Share of the standard cells after detailed placement 1.48%
+Share of the signed-off standard cells of run 10     1.42%
+===================================================  ===========
+
+The spares are added after global placement, so the utilization at its
+start stays at 56.00%, the figure that the outline is held to (section 1.1).
+After global placement, whose resizer removes 259 um2 of buffers, the
+utilization is 55.07% without the spares and 55.77% with them, and 56.41%
+after repair and detailed placement.
+
+12.3 Placement
+--------------
+
+Clusters stand on a regular grid with a pitch of 17.28 um (64 rows),
+centred on the core, 11 columns by 7 rows. A second grid, offset by half a
+pitch in both directions, adds clusters beside the control logic, which is
+where most fixes are expected. Its points are ranked by the number of cells
+of the curve builder, the packet decoder and the stream control
+(``u_builder``, ``u_decoder`` and ``u_stream``) within a square of one
+pitch around them, and taken in that order until the count of section 12.2
+is reached. At the current RTL, 43 points of the regular grid are free, and
+18 of the 23 free offset points with control logic around them are taken,
+which doubles the density over the north half and the west of the core.
+
+A point is free when the cluster, with 1.08 um to spare for legalization,
+stays clear of the following:
+
+1. Every SRAM and its halo.
+2. Every SRAM's pin channel, 6.8 um wide east of its pin edge over its
+   height, which holds the read registers and the hold buffers of the SRAM
+   pins (section 2.2).
+3. The port channels, 10.8 um wide along the west, east and south core
+   edges. The port registers lie within 8.8 um of the west edge and 6.8 um
+   of the east edge after global placement, and the south edge holds the
+   scan, reset and clock pins.
+
+A cluster is placed in four rows of about 2.6 um, the widest cells first,
+and detailed placement legalizes it with the rest of the block. The spare
+stage writes its figures to ``reports/spares.json``.
+
+12.4 Tie-off and connections
+----------------------------
+
+Every input of a spare gate, and the D input of every spare flip-flop, is
+tied to one of the cluster's two tie cells, never left floating. The inputs
+are split between the ties, 19 on TIEHI and 23 on TIELO, so that both nets
+stay under the fanout limit of 24 in ``constraints/flow.sdc``. The gates,
+the ties and the two tie nets are set dont_touch, so that the electrical
+repair, the tie fanout repair and timing repair leave them, and the leakage
+recovery keeps every spare cell in its flavour.
+
+The spare flip-flops are not dont_touch, because the tree builder stops on
+a dont_touch register (ODB-0370). They are scan flip-flops like every other:
+SE on ``scan_en``, SI and QN stitched into the chains of section 7. Their
+clock pin is connected, before the clock tree, to the clock net of the
+nearest register behind a clock gate. The tree builder then builds and
+balances it as a sink of that gate, and the clock report holds it to the
+skew and transition limits of section 5 like every register.
+
+12.5 Metal-only fix
+-------------------
+
+A fix takes the cells it needs from the nearest cluster. Their inputs are
+disconnected from the tie nets and connected to the logic being changed,
+and the new and changed nets are routed. The dont_touch flag must be
+cleared on every cell and net that is reconnected first, because odb refuses
+any connection to a dont_touch net. The cells already sit in the rows, with
+their layout, so the base layers stay unchanged. A spare flip-flop used in
+a fix stays in its chain, so the scan order does not change. A flip-flop
+that needs the free-running clock, or a clock gate other than the one its
+spare is on, has to take the clock from a leaf net that carries it.
+
+The floorplan check holds the spares. It counts the clusters against the
+spare stage's record, compares every cluster with the mix of section 12.1,
+and holds the share of the standard-cell area between 1.2% and 1.8%. It
+refuses a cluster that reaches into an SRAM pin channel or a port channel,
+a spare input that is not driven by a tie of its own cluster, a spare gate
+without dont_touch or a spare flip-flop with it, and a spare flip-flop that
+is not on ``scan_en``, not behind a clock gate or on no scan chain.

@@ -46,9 +46,9 @@ ci-function:
 
 # ==== Flow ====
 
-# The flow stops after scan stitching, which follows global placement, and
-# the floorplan check and the early sign-off read that database. Repair and
-# detailed placement run only in the full flow.
+# The flow stops after scan stitching, which follows global placement and
+# the spare cells, and the floorplan check and the early sign-off read that
+# database. Repair and detailed placement run only in the full flow.
 ci-flow:
 	OMP_NUM_THREADS=$(CI_FLOW_CORES) $(MAKE) --no-print-directory check-floorplan check-floorplan-fault \
 	  BUILD=$(CI_BUILD)/flow NUM_CORES=$(CI_FLOW_CORES) PLACED_DB=$(CI_DB)

@@ -29,6 +29,19 @@ SCAN_MASTER = "SDFH"
 STITCH_FACTOR = 1.5
 PASS_THROUGH = re.compile(r"^(BUF|HB|INV)")
 
+# Spare clusters: the mix of one cluster by master, the share of the
+# standard-cell area and the port channels kept free along three edges
+SPARE_NAME = re.compile(r"^spare_c(\d+)_([a-z0-9_]+?)_(\d+)$")
+SPARE_MIX = {
+    "INVx1_ASAP7_75t_R": 3, "BUFx2_ASAP7_75t_R": 2, "NAND2x1_ASAP7_75t_R": 2, "NOR2x1_ASAP7_75t_R": 2,
+    "AOI21x1_ASAP7_75t_R": 1, "OAI21x1_ASAP7_75t_R": 1, "AOI22x1_ASAP7_75t_R": 1, "OAI22x1_ASAP7_75t_R": 1,
+    "XOR2x1_ASAP7_75t_R": 1, "XNOR2x1_ASAP7_75t_R": 1, "AO22x1_ASAP7_75t_R": 1, "SDFHx1_ASAP7_75t_R": 2,
+    "BUFx2_ASAP7_75t_L": 1, "NAND2x1_ASAP7_75t_L": 1, "NOR2x1_ASAP7_75t_L": 1,
+    "TIELOx1_ASAP7_75t_R": 1, "TIEHIx1_ASAP7_75t_R": 1,
+}
+SPARE_SHARE_PCT = (1.2, 1.8)
+PORT_CHANNEL_UM = 10.8
+
 
 class Checker:
     def __init__(self):
@@ -126,6 +139,58 @@ def plant_scan_faults(block):
             "a flop of chain 6 moved into chain 7, scan_out[5] on the north edge")
 
 
+def spare_clusters(block):
+    clusters = {}
+    for inst in block.getInsts():
+        match = SPARE_NAME.match(inst.getName())
+        if match:
+            clusters.setdefault(int(match.group(1)), []).append(inst)
+    return clusters
+
+
+def plant_spare_faults(block, chain):
+    clusters = spare_clusters(block)
+    moved, opened, removed = sorted(clusters)[:3]
+    dbu = block.getDbUnitsPerMicron()
+
+    # First cluster moved into the pin channel of a curve table
+    tables, _ = macros_by_role(block)
+    sram = tables[0][0].getBBox()
+    left = min(inst.getBBox().xMin() for inst in clusters[moved])
+    bottom = min(inst.getBBox().yMin() for inst in clusters[moved])
+    for inst in clusters[moved]:
+        held = inst.isDoNotTouch()
+        inst.setDoNotTouch(False)
+        x, y = inst.getLocation()
+        inst.setLocation(sram.xMax() + dbu // 2 + x - left, sram.yMin() + 5 * dbu + y - bottom)
+        inst.setDoNotTouch(held)
+
+    # One NAND2 input of the second cluster left open. Tie nets and gates are
+    # dont_touch, which odb enforces on every connection.
+    for name in (f"spare_c{opened}_high", f"spare_c{removed}_low"):
+        block.findNet(name).setDoNotTouch(False)
+    gate = block.findInst(f"spare_c{opened}_nand2_0")
+    gate.setDoNotTouch(False)
+    gate.findITerm("A").disconnect()
+    gate.setDoNotTouch(True)
+
+    # The XOR2 of the third cluster removed
+    gate = block.findInst(f"spare_c{removed}_xor2_0")
+    gate.setDoNotTouch(False)
+    odb.dbInst.destroy(gate)
+    for name in (f"spare_c{opened}_high", f"spare_c{removed}_low"):
+        block.findNet(name).setDoNotTouch(True)
+
+    # A spare flop of the given chain bypassed
+    position = next(index for index, inst in enumerate(chain[1:-1], 1) if inst.getName().startswith("spare_"))
+    bypassed = chain[position]
+    feed(chain[position + 1], bypassed.findITerm("SI").getNet())
+    bypassed.findITerm("SI").disconnect()
+    return (f"spare cluster {moved} in the pin channel of {tables[0][0].getName()}, "
+            f"spare_c{opened}_nand2_0/A open, spare_c{removed}_xor2_0 removed, "
+            f"{bypassed.getName()} bypassed in chain 2")
+
+
 def plant_fault(build, placed):
     path = os.path.join(build, "results", placed)
     db, block = load_block(path)
@@ -138,9 +203,11 @@ def plant_fault(build, placed):
     meta[0].setPlacementStatus("PLACED")
     meta[0].setLocation(box.xMin(), box.yMin() - 3 * block.getDbUnitsPerMicron())
     meta[0].setPlacementStatus("FIRM")
+    chain = trace_chain(block, 2)[0]
     scan = plant_scan_faults(block)
+    spares = plant_spare_faults(block, chain)
     odb.write_db(db, path)
-    print(f"planted: {table.getName()} turned R90, {meta[0].getName()} lowered by 3 um, {scan}")
+    print(f"planted: {table.getName()} turned R90, {meta[0].getName()} lowered by 3 um, {scan}, {spares}")
 
 
 # ==== Checks ====
@@ -389,6 +456,7 @@ def check_scan(check, block):
                  f"{ports} scan_in ports, {len(traced)} chains traced, {len(scan_flops):,} scan flops, "
                  f"{left_out:,} on no chain")
 
+    covered_flops = covered
     lengths = [len(flops) for flops in traced.values()]
     check.expect(lengths and max(lengths) - min(lengths) <= 1, "scan chain lengths within one flop",
                  f"{min(lengths):,} to {max(lengths):,} flops" if lengths else "no chain traced")
@@ -404,6 +472,135 @@ def check_scan(check, block):
             check.expect(length <= bound, f"scan chain {index} stitch length", f"{length:,.0f} um (bound {bound:,.0f} um)")
         else:
             check.expect(False, f"scan chain {index} stitch length", "chain not traced")
+    return covered_flops
+
+
+# ==== Spare cells ====
+
+def driver_of(net):
+    for term in net.getITerms():
+        if term.isOutputSignal():
+            return term.getInst()
+    return None
+
+
+def upstream(net, through, limit=64):
+    """Port names and the first cell not matching through, walking drivers up from a net."""
+    for _ in range(limit):
+        if net is None:
+            return None, None
+        ports = [bterm.getName() for bterm in net.getBTerms()]
+        if ports:
+            return ports, None
+        inst = driver_of(net)
+        if inst is None or not through.match(inst.getMaster().getName()):
+            return None, inst
+        net = next((term.getNet() for term in inst.getITerms() if term.isInputSignal()), None)
+    return None, None
+
+
+def overlaps(box, area):
+    x0, y0, x1, y1 = area
+    return box.xMax() > x0 and box.xMin() < x1 and box.yMax() > y0 and box.yMin() < y1
+
+
+def check_spares(check, block, record, chained):
+    clusters = spare_clusters(block)
+    stray = [inst.getName() for inst in block.getInsts()
+             if inst.getName().startswith("spare_") and not SPARE_NAME.match(inst.getName())]
+    expected = int(record["clusters"])
+    check.expect(len(clusters) == expected and not stray, "spare clusters",
+                 f"{len(clusters)} found, {expected} placed by the spare stage"
+                 + (f", unparsed names {', '.join(stray[:3])}" if stray else ""))
+    if not clusters:
+        return
+
+    # Mix and share
+    mixed = []
+    spare_area = 0.0
+    for index, insts in sorted(clusters.items()):
+        masters = {}
+        for inst in insts:
+            name = inst.getMaster().getName()
+            masters[name] = masters.get(name, 0) + 1
+            spare_area += area_um2(block, inst.getMaster())
+        if masters != SPARE_MIX:
+            missing = [f"{masters.get(name, 0)} of {count} {name}" for name, count in SPARE_MIX.items()
+                       if masters.get(name, 0) != count]
+            extra = [f"{masters[name]} {name}" for name in masters if name not in SPARE_MIX]
+            mixed.append(f"cluster {index}: " + ", ".join(missing + extra))
+    check.expect(not mixed, "spare cluster mix",
+                 "; ".join(mixed[:3]) if mixed else f"{len(clusters)} clusters of {sum(SPARE_MIX.values())} cells")
+    cell_area = sum(area_um2(block, inst.getMaster()) for inst in block.getInsts()
+                    if not inst.getMaster().isBlock() and not inst.getName().startswith("spare_")
+                    and not re.match(r"^(TAPCELL|DECAP|FILLER)", inst.getMaster().getName()))
+    share = 100.0 * spare_area / cell_area
+    check.expect(SPARE_SHARE_PCT[0] <= share <= SPARE_SHARE_PCT[1], "spare share of the standard-cell area",
+                 f"{spare_area:.1f} of {cell_area:.1f} um2, {share:.2f}% "
+                 f"({SPARE_SHARE_PCT[0]}% to {SPARE_SHARE_PCT[1]}%)")
+
+    # Keep-outs
+    core = block.getCoreArea()
+    dbu = block.getDbUnitsPerMicron()
+    channel = int(MIN_PIN_CHANNEL_UM * dbu)
+    band = int(PORT_CHANNEL_UM * dbu)
+    srams = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    pin_channels = [(inst.getName(), (inst.getBBox().xMax(), inst.getBBox().yMin(),
+                                      inst.getBBox().xMax() + channel, inst.getBBox().yMax())) for inst in srams]
+    port_channels = [("west", (core.xMin(), core.yMin(), core.xMin() + band, core.yMax())),
+                     ("east", (core.xMax() - band, core.yMin(), core.xMax(), core.yMax())),
+                     ("south", (core.xMin(), core.yMin(), core.xMax(), core.yMin() + band))]
+    for item, areas in (("SRAM pin channels", pin_channels), ("port channels", port_channels)):
+        inside = []
+        for index, insts in sorted(clusters.items()):
+            hit = next((name for name, area in areas if any(overlaps(inst.getBBox(), area) for inst in insts)), None)
+            if hit:
+                inside.append(f"cluster {index} in {hit}")
+        check.expect(not inside, f"spare clusters clear of the {item}", "; ".join(inside[:3]))
+
+    # Tie-off, held gates, scan enable and clock of the flops
+    floating = []
+    tied = 0
+    held = []
+    scan_enable = []
+    clocks = []
+    for index, insts in sorted(clusters.items()):
+        ties = {inst.getName() for inst in insts if inst.getMaster().getName().startswith("TIE")}
+        for inst in insts:
+            master = inst.getMaster().getName()
+            flop = master.startswith(SCAN_MASTER)
+            if inst.isDoNotTouch() == flop:
+                held.append(inst.getName())
+            for term in inst.getITerms():
+                if not term.isInputSignal():
+                    continue
+                pin = term.getMTerm().getName()
+                net = term.getNet()
+                if flop and pin == "SE":
+                    ports, _ = upstream(net, re.compile(r"^(BUF|HB)"))
+                    if ports != ["scan_en"]:
+                        scan_enable.append(inst.getName())
+                elif flop and pin == "CLK":
+                    _, gate = upstream(net, re.compile(r"^(BUF|HB)"))
+                    if gate is None or not gate.getMaster().getName().startswith("ICG"):
+                        clocks.append(inst.getName())
+                elif flop and pin == "SI":
+                    continue
+                elif net is None or driver_of(net) is None or driver_of(net).getName() not in ties:
+                    floating.append(f"{inst.getName()}/{pin}")
+                else:
+                    tied += 1
+    check.expect(not floating, "spare inputs tied within their cluster",
+                 ", ".join(floating[:3]) if floating else f"{tied:,} inputs on the cluster's ties")
+    check.expect(not held, "spare gates dont_touch, spare flops free", ", ".join(held[:3]))
+    check.expect(not scan_enable, "spare flops on scan_en", ", ".join(scan_enable[:3]))
+    check.expect(not clocks, "spare flops clocked behind a clock gate", ", ".join(clocks[:3]))
+
+    flops = [inst for insts in clusters.values() for inst in insts if inst.getMaster().getName().startswith(SCAN_MASTER)]
+    unchained = [inst.getName() for inst in flops if inst.getId() not in chained]
+    check.expect(flops and not unchained, "spare flops on the scan chains",
+                 f"{len(flops)} spare flops" + (f", {len(unchained)} on no chain: {', '.join(sorted(unchained)[:20])}"
+                                                if unchained else ""))
 
 
 def main():
@@ -428,7 +625,9 @@ def main():
     check_macros(check, block)
     check_pins(check, block)
     check_layers(check, block, record, options.config)
-    check_scan(check, block)
+    chained = check_scan(check, block)
+    with open(os.path.join(options.build, "reports", "spares.json")) as handle:
+        check_spares(check, block, json.load(handle), chained)
     print(f"{check.passed} passed, {check.failed} failed")
     return 1 if check.failed or not check.passed else 0
 

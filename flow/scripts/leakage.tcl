@@ -30,9 +30,18 @@ set parts [dict create RVT 0.0 LVT 0.0 SLVT 0.0 SRAM 0.0]
 set cells [dict create RVT 0 LVT 0 SLVT 0]
 set areas [dict create RVT 0.0 LVT 0.0 SLVT 0.0]
 set block [ord::get_db_block]
+set spare_cells 0
+set spare_area 0.0
+set spare_leakage 0.0
 foreach inst [get_cells *] {
   set master [get_property $inst ref_name]
   set leakage [lindex [sta::instance_power $inst $scene] 2]
+  if {[string match spare_* [get_full_name $inst]]} {
+    set db_master [[sta::sta_to_db_inst $inst] getMaster]
+    incr spare_cells
+    set spare_area [expr {$spare_area + [dbu_to_um [$db_master getWidth]] * [dbu_to_um [$db_master getHeight]]}]
+    set spare_leakage [expr {$spare_leakage + $leakage}]
+  }
   if {[string match fakeram* $master]} {
     dict set parts SRAM [expr {[dict get $parts SRAM] + $leakage}]
     continue
@@ -59,6 +68,9 @@ foreach key {RVT LVT SLVT} {
   dict set record cells_$key [dict get $cells $key]
   dict set record area_${key}_um2 [dict get $areas $key]
 }
+dict set record spare_cells $spare_cells
+dict set record spare_area_um2 $spare_area
+dict set record leakage_spare_mw [expr {$spare_leakage * 1e3}]
 set cells_mw [expr {$leakage_mw - [dict get $record leakage_SRAM_mw]}]
 dict set record leakage_cells_mw $cells_mw
 if {abs($parts_sum - $leakage_mw) > 1e-3 * $leakage_mw} {
@@ -71,4 +83,6 @@ foreach key {RVT LVT SLVT} {
   puts [format "  %-5s %6d cells %9.1f um2 %9.4f mW" $key [dict get $cells $key] [dict get $areas $key] \
     [dict get $record leakage_${key}_mw]]
 }
+puts [format "  spare %6d cells %9.1f um2 %9.4f mW, within the flavours above" $spare_cells $spare_area \
+  [dict get $record leakage_spare_mw]]
 write_record $::env(LEAKAGE_RECORD) $record

@@ -109,6 +109,16 @@ proc try_batch {batch margin} {
 # flavours share one footprint, so no cell moves and the wiring stands.
 set clock_cells [clock_network_cells $block]
 puts "[dict size $clock_cells] cells on the clock network keep their flavour"
+
+# Spare cells keep the flavour they were placed in. They have no timed path,
+# so the slack test alone would move every LVT spare to RVT.
+set spare_cells 0
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    incr spare_cells
+  }
+}
+puts "$spare_cells spare cells keep their flavour"
 set margin $::env(VT_RECOVER_SLACK)
 set original [dict create]
 set settled [dict create]
@@ -118,7 +128,7 @@ foreach threshold [list 200 150 100 70 50 35 $margin] {
   set to_rvt {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $clock_cells $name] || [dict exists $settled $name]
+    if {[dict exists $clock_cells $name] || [dict exists $settled $name] || [string match spare_* $name]
         || [regexp {^(DECAP|FILLER|TAPCELL)} [[$inst getMaster] getName]]} {
       continue
     }

@@ -5,7 +5,7 @@
 
 source flow/scripts/common.tcl
 
-open_stage $results_dir/3_1_global_place.odb constraints/flow.sdc
+open_stage $results_dir/3_1_spares.odb constraints/flow.sdc
 
 set block [ord::get_db_block]
 
