@@ -99,3 +99,30 @@ Figure                  Base                 Recovered
 Setup WNS, func, SS     +46.0 ps             +20.1 ps
 Hold WNS, FF            +3.9 ps              +3.9 ps
 ======================  ===================  ===================
+
+6. Spare cells
+==============
+
+The block carries 61 clusters of spare cells (Taupo-DTM Physical
+Implementation, section 12). ``flow/scripts/leakage.tcl`` counts them
+under their flavours like every other cell and also reports them apart.
+The recovery leaves every spare cell in the flavour it was placed in. The
+figures below were read from ``results/4_1_cts.odb`` of the first build
+with the spare stage, after the clock tree and before routing. The gates
+and ties are dont_touch, so later stages keep them as they are, and the
+flip-flops were still SDFHx1 after the clock tree's timing repair.
+
+================================  ==========  ==========
+Figure                            TT          SS
+================================  ==========  ==========
+Spare cells                       1,403       1,403
+Spare area                        164.5 um2   164.5 um2
+Spare leakage                     0.34 uW     3.87 uW
+Share of standard-cell leakage    0.17%       0.29%
+================================  ==========  ==========
+
+The 1,403 cells are 1,220 RVT cells (976 gates, 61 TIELO, 61 TIEHI and
+122 scan flip-flops) and 183 LVT gates. The tables of sections 2 and 3 give
+run 10, which had no spare cells. The figures of the routed base and
+recovered blocks with the spare cells are to be filled from the next
+release run.

@@ -604,18 +604,18 @@ The cluster count follows from the standard-cell area of the globally
 placed block, taps and SRAMs left out, and a target of 1.5% of it. The
 derivation at the current RTL is given below.
 
-===================================================  ===========
-Quantity                                             Value
-===================================================  ===========
-Standard cells after global placement                10,999.7 um2
-Target, 1.5%                                         165.0 um2
-One cluster, 9.99 um of row at 0.27 um               2.697 um2
-Clusters, 165.0 / 2.697 rounded                      61
-Spare cells, 61 x 23                                 1,403
-Spare area                                           164.5 um2
-Share of the standard cells after detailed placement 1.48%
-Share of the signed-off standard cells of run 10     1.42%
-===================================================  ===========
+====================================================  ============
+Quantity                                              Value
+====================================================  ============
+Standard cells after global placement                 10,999.7 um2
+Target, 1.5%                                          165.0 um2
+One cluster, 9.99 um of row at 0.27 um                2.697 um2
+Clusters, 165.0 / 2.697 rounded                       61
+Spare cells, 61 x 23                                  1,403
+Spare area                                            164.5 um2
+Share of the standard cells after detailed placement  1.48%
+Share of the signed-off standard cells of run 10      1.42%
+====================================================  ============
 
 The spares are added after global placement, so the utilization at its
 start stays at 56.00%, the figure that the outline is held to (section 1.1).
@@ -628,8 +628,8 @@ after repair and detailed placement.
 
 Clusters stand on a regular grid with a pitch of 17.28 um (64 rows),
 centred on the core, 11 columns by 7 rows. A second grid, offset by half a
-pitch in both directions, adds clusters beside the control logic, which is
-where most fixes are expected. Its points are ranked by the number of cells
+pitch in both directions, adds clusters beside the control logic, where a
+late fix is most likely. Its points are ranked by the number of cells
 of the curve builder, the packet decoder and the stream control
 (``u_builder``, ``u_decoder`` and ``u_stream``) within a square of one
 pitch around them, and taken in that order until the count of section 12.2
@@ -677,13 +677,16 @@ skew and transition limits of section 5 like every register.
 
 A fix takes the cells it needs from the nearest cluster. Their inputs are
 disconnected from the tie nets and connected to the logic being changed,
-and the new and changed nets are routed. The dont_touch flag must be
-cleared on every cell and net that is reconnected first, because odb refuses
-any connection to a dont_touch net. The cells already sit in the rows, with
+and the new and changed nets are routed. The dont_touch flag must first be
+cleared on every cell and net that is reconnected, because odb refuses any
+connection to a dont_touch net. The cells already sit in the rows, with
 their layout, so the base layers stay unchanged. A spare flip-flop used in
 a fix stays in its chain, so the scan order does not change. A flip-flop
 that needs the free-running clock, or a clock gate other than the one its
 spare is on, has to take the clock from a leaf net that carries it.
+
+12.6 Checks
+-----------
 
 The floorplan check holds the spares. It counts the clusters against the
 spare stage's record, compares every cluster with the mix of section 12.1,
