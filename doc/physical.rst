@@ -651,7 +651,9 @@ stays clear of the following:
 
 A cluster is placed in four rows of about 2.6 um, the widest cells first,
 and detailed placement legalizes it with the rest of the block. The spare
-stage writes its figures to ``reports/spares.json``.
+stage writes its figures to ``reports/spares.json``, and the report stage
+draws the placed clusters alone, with the SRAMs, in
+``reports/placed_spares.png``.
 
 12.4 Tie-off and connections
 ----------------------------

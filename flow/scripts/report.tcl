@@ -120,3 +120,16 @@ save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/
   $reports_dir/placed.png
 save_image -width 2400 -display_option {Nets/Power true} -display_option {Nets/Ground true} \
   $reports_dir/placed_grid.png
+
+# ==== Spare cells ====
+
+# Nothing is written after this point, so every standard cell other than the
+# spares is removed in memory, which leaves the clusters alone in the picture.
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && ![string match spare_* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+  }
+}
+save_image -width 2400 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option {Nets/Signal false} -display_option {Nets/Clock false} \
+  $reports_dir/placed_spares.png
