@@ -582,7 +582,7 @@ OAI22      OAI22x1           RVT      1      low
 XOR2       XOR2x1            RVT      1      low
 XNOR2      XNOR2x1           RVT      1      high
 AND-OR     AO22x1            RVT      1      high
-scan flop  SDFHx1            RVT      2      low
+scan flop  SDFHx1            RVT      2      high
 buffer     BUFx2             LVT      1      low
 NAND2      NAND2x1           LVT      1      high
 NOR2       NOR2x1            LVT      1      low
@@ -660,8 +660,12 @@ draws the placed clusters alone, with the SRAMs, in
 
 Every input of a spare gate, and the D input of every spare flip-flop, is
 tied to one of the cluster's two tie cells, never left floating. The inputs
-are split between the ties, 19 on TIEHI and 23 on TIELO, so that both nets
-stay under the fanout limit of 24 in ``constraints/flow.sdc``. The gates,
+are split between the ties, 21 on TIEHI and 21 on TIELO, so that both nets
+stay under the fanout limit of 24 in ``constraints/flow.sdc``. The spare
+flip-flops' D is tied high. Tied low, four of them were left with an
+undecided next state by the sign-off equivalence check (SAT conflict limit
+reached) on the globally routed block, while tied high every register was
+proved. The gates,
 the ties and the two tie nets are set dont_touch, so that the electrical
 repair, the tie fanout repair and timing repair leave them, and the leakage
 recovery keeps every spare cell in its flavour.

@@ -15,7 +15,9 @@ set db    [ord::get_db]
 # Kind, master, flavour, count and the tie that holds its inputs. ASAP7 has
 # no 2:1 multiplexer, so AO22x1 with one of the inverters on the select
 # serves as one. The inputs are split between the two ties so that neither
-# net exceeds the fanout limit of 24 in the flow constraints.
+# net exceeds the fanout limit of 24 in the flow constraints. The flops'
+# D is tied high: tied low, four spare flops' next states were left
+# undecided by the sign-off equivalence check.
 set spare_mix {
   inv       INVx1   R 3 low
   buf       BUFx2   R 2 low
@@ -28,7 +30,7 @@ set spare_mix {
   xor2      XOR2x1  R 1 low
   xnor2     XNOR2x1 R 1 high
   ao22      AO22x1  R 1 high
-  sdfh      SDFHx1  R 2 low
+  sdfh      SDFHx1  R 2 high
   buf_lvt   BUFx2   L 1 low
   nand2_lvt NAND2x1 L 1 high
   nor2_lvt  NOR2x1  L 1 low
