@@ -34,7 +34,7 @@ Run   Design                          Stage        WNS (ps)   TNS (ps)   Hold   
 10    824efbd, clean, recovered       sign-off     +20.1      0.0        +3.9      0         0     88,301      11,559 cells
 11    521b6e0, release 1.0, base      release      +46.0      0.0        +3.9      0         0     88,301      11,559 cells
 11    521b6e0, release 1.0, recov.    release      +20.1      0.0        +3.9      0         0     88,301      11,559 cells
-12    e37623f, spares, placement      placement    +39.6      0.0        -1.7      0         --    88,777      11,315 cells
-12    e37623f, spares, clock tree     clock tree   +12.6      0.0        +10.5     --        --    --          --
-12    e37623f, spares, global route   global rt.   +19.8      0.0        +7.1      0         --    --          --
+14    e37623f, spares, placement      placement    +39.6      0.0        -1.7      0         --    88,777      11,315 cells
+14    e37623f, spares, clock tree     clock tree   +12.6      0.0        +10.5     --        --    --          --
+14    e37623f, spares, global route   global rt.   +19.8      0.0        +7.1      0         --    --          --
 ====  ==============================  ===========  =========  =========  ========  ========  ====  ==========  =================

@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. 12_spare_cells.rst
+.. 14_spare_cells.rst
 .. Spare cell stage from global placement to global route
 .. ----------------------------------------------------------------------------
 
 ==========================================
-Run 12: Spare Cells up to Global Route
+Run 14: Spare Cells up to Global Route
 ==========================================
 
 This run added the spare cell stage of commit e37623f to a copy of run 10's
@@ -39,7 +39,7 @@ is the report stage's, in ``func`` mode. Clock tree and global route
 timing is the stage logs', with ``scan_en`` free.
 
 =================================  ==============  ==============
-Figure                             Run 10          Run 12
+Figure                             Run 10          Run 14
 =================================  ==============  ==============
 Placed cells, taps left out        83,847          85,271
 Placed cell area                   11,146.0 um2    11,315.3 um2
@@ -62,7 +62,7 @@ The clock report, run on both ``4_1_cts.odb`` with placement estimates
 passed at SS and TT. Its figures are given below.
 
 =================================  ==============  ==============
-Figure                             Run 10          Run 12
+Figure                             Run 10          Run 14
 =================================  ==============  ==============
 Skew between registers, SS         50.0 ps         56.8 ps
 Skew between registers, TT         47.2 ps         52.8 ps
@@ -97,7 +97,24 @@ no spare (``u_pixel_pipe/outer[4]``, 349.0 ps).
   ``make scan-shift`` proper reads the recovered block, which this run did
   not build.
 
-4. Open
+4. Equivalence on the globally routed block
+==========================================
+
+``signoff run --only equiv,structure,gatesim`` read the globally routed
+database of this run through a scratch configuration that was not
+committed. structure and gatesim passed (24 of 24), and equiv failed::
+
+   ERROR equiv        5 of 6 items passed, 67 s
+           error registers: 4 of 8488 registers' next states are undecided:
+           spare_c16_sdfh_0, spare_c59_sdfh_0, spare_c7_sdfh_1, spare_c8_sdfh_1
+
+The four were spare flip-flops with D tied low. Run again on the same
+database, equiv gave the same four. With the spare flip-flops' D moved to
+the cluster's TIEHI in a scratch copy of the database, equiv passed 6 of 6
+items, so the spare stage of commit cda4d4d ties D high. The cause of the
+undecided points within the check was not found.
+
+5. Open
 =======
 
 Setup after the tree came out at +12.6 ps, 30 ps below run 10, on the
