@@ -20,50 +20,90 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+set record [dict create \
+  setup_routed_ps [format %.2f [sta::worst_slack -max]] \
+  hold_routed_ps  [format %.2f [sta::worst_slack -min]]]
+
 # ==== Pass-through ====
 
 # With ECO_REPAIR at 0 the routed block passes unchanged, with its timing
-# reported. The default is 1: a repair, if one is needed, costs a second full
-# detailed route.
+# reported.
 if {!$::env(ECO_REPAIR)} {
   puts "ECO repair is off, the routed block passes unchanged"
   write_db $results_dir/5_3_eco.odb
   exit
 }
 
-# ==== Repair ====
+# ==== Starting state ====
+
+proc pin_signature {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
+                       {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+set signatures [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set signatures [$net getName] [pin_signature $net]
+  }
+}
 
 set old_insts [dict create]
 foreach inst [$block getInsts] {
-  dict set old_insts [$inst getName] [[$inst getMaster] getName]
+  dict set old_insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
+
+# ==== Repair ====
+
+# Hold is repaired when the routed block is under the floor, to a margin
+# that covers what the new wires take back after the route.
+set hold_floor  [expr {[info exists ::env(ECO_HOLD_FLOOR)]  ? $::env(ECO_HOLD_FLOOR)  : 6}]
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 14}]
+
+# The adjustment is the global route stage's, so that the capacities match
+# the guides of the untouched nets, and the incremental route is started
+# before the first edit so that the router sees every change.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
+global_route -start_incremental
+
 repair_timing -setup -setup_margin 0 -repair_tns 100 -max_passes 2000 -skip_pin_swap -skip_gate_cloning
 
 # Hold repair leaves some endpoints in each pass (RSZ-0064), so it is run
 # again while that brings the worst hold slack up.
-# Repair starts only below 1 ps of hold slack, since the extraction here read
-# within 0.1 ps of sign-off's on the same block (-0.9 ps in runs/05, -1.0 ps
-# in runs/06), and aims at 10 ps.
-set hold_before [sta::worst_slack -min]
-for {set pass 0} {$pass < 4 && [sta::worst_slack -min] < 1.0} {incr pass} {
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -max_utilization 80
-  set hold_after [sta::worst_slack -min]
-  puts [format "Hold pass %d: %.1f ps to %.1f ps" $pass $hold_before $hold_after]
-  if {$hold_after <= $hold_before} {
-    break
+if {[sta::worst_slack -min] < $hold_floor} {
+  set hold_before [sta::worst_slack -min]
+  for {set pass 0} {$pass < 4 && $hold_before < $hold_margin - 0.5} {incr pass} {
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10 -max_utilization 80
+    set hold_after [sta::worst_slack -min]
+    puts [format "Hold pass %d: %.2f ps to %.2f ps" $pass $hold_before $hold_after]
+    if {$hold_after <= $hold_before} {
+      break
+    }
+    set hold_before $hold_after
   }
-  set hold_before $hold_after
 }
+report_worst_slack -max
+report_worst_slack -min
+dict set record setup_repaired_ps [format %.2f [sta::worst_slack -max]]
+dict set record hold_repaired_ps  [format %.2f [sta::worst_slack -min]]
 
-# Cells that exist before the ECO are locked while the new ones are
-# legalized, so that only hold buffers and resized cells move.
+# ==== Legalization ====
+
+# Unchanged cells are locked, so that only new and resized cells move.
 set locked {}
-set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {![dict exists $old_insts $name] || [dict get $old_insts $name] ne [[$inst getMaster] getName]} {
-    incr changed
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  if {[dict exists $old_insts $name]
+      && [lindex [dict get $old_insts $name] 0] eq [[$inst getMaster] getName]
+      && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -73,33 +113,151 @@ foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_placement -verbose
-puts "ECO adds or changes $changed cells"
 
-# ==== Reroute ====
+set added   0
+set resized 0
+set moved   0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $old_insts $name]} {
+    incr added
+    continue
+  }
+  lassign [dict get $old_insts $name] master x y
+  if {$master ne [[$inst getMaster] getName]} {
+    incr resized
+  }
+  if {[list $x $y] ne [$inst getLocation]} {
+    incr moved
+  }
+}
+set removed [expr {[dict size $old_insts] + $added - [llength [$block getInsts]]}]
+puts "ECO cells: $added added, $removed removed, $resized resized, $moved moved"
+dict set record cells_added   $added
+dict set record cells_removed $removed
+dict set record cells_resized $resized
+dict set record cells_moved   $moved
 
-# On this router version an incremental global route after detailed routing
-# over-counts the gcells under routed wires, and the detailed router then
-# routes every guided net again with the old wires still in place. Every
-# signal wire is therefore removed and the block routed again from a fresh
-# global route.
-if {$changed > 0} {
+# ==== Incremental route ====
+
+set touched {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set name [$net getName]
+  if {![dict exists $signatures $name] || [dict get $signatures $name] ne [pin_signature $net]} {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    lappend touched $name
+  }
+}
+puts "ECO nets with changed or moved pins: [llength $touched]"
+
+set route_start [clock seconds]
+global_route -end_incremental -congestion_report_file $reports_dir/congestion_eco.rpt
+
+proc route_violations {report} {
+  if {![file exists $report]} {
+    return -1
+  }
+  set channel [open $report]
+  set count [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+  return $count
+}
+
+# The router can stop on a net that the ECO did not touch, with a pin left
+# without an access point (DRT-1231). That net's wires are removed as well,
+# and the route is run again.
+set drc_report $reports_dir/5_3_eco_drc.rpt
+set route_mode incremental
+set rerouted [llength $touched]
+set attempts 0
+while {[llength $touched] > 0} {
+  incr attempts
+  file delete $drc_report
+  if {![catch {
+    detailed_route \
+      -droute_end_iter      64 \
+      -or_seed              42 \
+      -output_drc           $drc_report \
+      -verbose 1
+  } message]} {
+    break
+  }
+  puts "Detailed route attempt $attempts stopped: $message"
+  if {$attempts >= 3 || ![string match "*1231*" $message]} {
+    set route_mode failed
+    break
+  }
+  set stopped 0
+  foreach word [regexp -all -inline {[^\s,;:'\"()]+} $message] {
+    set net [$block findNet $word]
+    if {$net eq "NULL"} {
+      set iterm [$block findITerm $word]
+      if {$iterm ne "NULL"} {
+        set net [$iterm getNet]
+      }
+    }
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr stopped
+      incr rerouted
+    }
+  }
+  if {$stopped == 0} {
+    set route_mode failed
+    break
+  }
+  puts "Wires removed from $stopped nets, routing again"
+}
+
+set violations 0
+if {[llength $touched] > 0} {
+  set violations [route_violations $drc_report]
+}
+if {![design_is_routed] || $violations != 0} {
+  set route_mode failed
+}
+puts "Incremental route: $route_mode, $violations violations, [expr {[clock seconds] - $route_start}] s"
+dict set record incremental_route_s [expr {[clock seconds] - $route_start}]
+dict set record incremental_attempts $attempts
+
+# ==== Full reroute ====
+
+# Fallback when the incremental round leaves violations or stops: every
+# signal wire is removed and the block is routed again from a fresh global
+# route.
+if {$route_mode eq "failed"} {
+  set route_start [clock seconds]
+  set rerouted 0
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
+      incr rerouted
     }
   }
-  set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.25
   global_route -congestion_iterations 50 -verbose \
     -congestion_report_file $reports_dir/congestion_eco.rpt
+  file delete $drc_report
   detailed_route \
     -droute_end_iter      64 \
     -or_seed              42 \
-    -output_drc           $reports_dir/5_3_eco_drc.rpt \
+    -output_drc           $drc_report \
     -verbose 1
-  if {![design_is_routed]} {
-    error "nets are left unrouted after the ECO"
-  }
+  set violations [route_violations $drc_report]
+  set route_mode full
+  puts "Full reroute: $violations violations, [expr {[clock seconds] - $route_start}] s"
+  dict set record full_route_s [expr {[clock seconds] - $route_start}]
 }
+
+if {![design_is_routed] || $violations != 0} {
+  error "the ECO route leaves unrouted nets or $violations violations"
+}
+dict set record route_mode    $route_mode
+dict set record nets_rerouted $rerouted
 
 # ==== Timing after the ECO ====
 
@@ -108,3 +266,7 @@ read_extracted $results_dir/5_3_eco.odb $results_dir/5_3_eco.spef {slow fast}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+dict set record setup_final_ps [format %.2f [sta::worst_slack -max]]
+dict set record hold_final_ps  [format %.2f [sta::worst_slack -min]]
+write_record $reports_dir/5_3_eco.json $record
