@@ -15,7 +15,8 @@ it. The faults that could be shown with a failing case are listed below with
 the fix carried into the specification and the test or run that covers
 each. R1 to R8 come from the review of the plan. S1 to S3 come from a second
 reading of the plan and the requirements. P1 and P2 come from a review of
-the design as of run 08 (commit 263f83b).
+the design as of run 08 (commit 263f83b). V1 comes from a clean rebuild of
+release 1.0 (commit 521b6e0) on a second machine of the same kind.
 
 .. list-table::
    :header-rows: 1
@@ -224,3 +225,29 @@ the design as of run 08 (commit 263f83b).
        4 min and global placement 19 min of the flow. With the default split
        of 5 and 10 cores, in a fresh clone of commit 9647f6f: 22 min 47 s,
        the function checks done after 2 min 52 s.
+   * - V1
+     - A clean rebuild of release 1.0 with an empty build folder on a
+       second machine ended with ``make`` exit 2. ``taupo_dtm-base`` gave
+       SIGNOFF PASS and ``taupo_dtm-recovered`` SIGNOFF FAIL on
+       ``rebuilt`` alone. The global route's figures equalled run 10's but
+       the detailed route did not (22,040 violations in its first
+       iteration against 22,080), the ECO changed 108 cells against 83,
+       and the committed timing models differed from the rebuilt ones by
+       1 to 2 ps in the constraints of ``core_rst_n`` and
+       ``m_axis_tready`` and by 1.7% in the capacitance of
+       ``s_axis_tready``. The committed LEF differed only in its first
+       line, which held the database's hash. Run 11's exit 0 had reused
+       run 10's build folder.
+     - high
+     - The LEF's first line names the generator and the source stage,
+       and the hash goes to ``origin.txt`` beside the views. Only the LEF
+       abstract, which a clean rebuild repeats, is committed and held by
+       ``[[rebuilt]]``. The timing models leave ``views/`` and are built by
+       ``make views`` with the GDS, netlists and SPEF they describe
+       (Taupo-DTM Integration Datasheet, section 7). What repeats is
+       stated in Taupo-DTM Physical Implementation, section 9.1.
+     - Run 12 (the detailed route of run 10's global route, repeated
+       bit for bit) and run 13 (``make signoff SIGNOFF_ARGS=--record`` of
+       commit 41f08cc from a clean checkout with an empty build folder:
+       exit 0, SIGNOFF PASS for both variants with ``rebuilt`` passing on
+       the committed LEF, and all ten own checks passing).
