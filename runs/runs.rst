@@ -34,6 +34,9 @@ Run   Design                          Stage        WNS (ps)   TNS (ps)   Hold   
 10    824efbd, clean, recovered       sign-off     +20.1      0.0        +3.9      0         0     88,301      11,559 cells
 11    521b6e0, release 1.0, base      release      +46.0      0.0        +3.9      0         0     88,301      11,559 cells
 11    521b6e0, release 1.0, recov.    release      +20.1      0.0        +3.9      0         0     88,301      11,559 cells
+12    run 10's global route, again    routed       --         --         --        0         0     --          --
+13    41f08cc, clean, base            sign-off     +44.0      0.0        +4.1      0         0     88,326      11,561 cells
+13    41f08cc, clean, recovered       sign-off     +20.1      0.0        +4.1      0         0     88,326      11,561 cells
 14    e37623f, spares, placement      placement    +39.6      0.0        -1.7      0         --    88,777      11,315 cells
 14    e37623f, spares, clock tree     clock tree   +12.6      0.0        +10.5     --        --    --          --
 14    e37623f, spares, global route   global rt.   +19.8      0.0        +7.1      0         --    --          --

@@ -19,66 +19,66 @@ east.
 
 ## Status
 
-**Release 1.0 is commit 521b6e0** (tag `release-1.0`). `make signoff
-SIGNOFF_ARGS=--record` from a clean checkout of that commit (run 11) ended
-with exit 0: `SIGNOFF PASS taupo_dtm-base`, `SIGNOFF PASS
-taupo_dtm-recovered` (the committed views held to the built ones among its
-checks) and all ten own checks passed. `signoff run signoff/taupo_dtm.toml
---release` then gave `SIGNOFF PASS` for both variants, with nothing open and
-the record check passing against `runs/signoff.csv`. The checkout reused
-run 10's build folder, whose content stamps found every flow stage's inputs
-unchanged, so the databases and GDS files signed off are run 10's; the
-record in `runs/` gives the details.
+**Release 1.0.1 is commit 41f08cc** (tag `release-1.0.1`). `make signoff
+SIGNOFF_ARGS=--record` in a fresh clone of that commit, with `build/`
+linked to a new, empty folder and the default settings (run 13, 2 h 18 min),
+ended with exit 0: `SIGNOFF PASS taupo_dtm-base` (28 checks passed),
+`SIGNOFF PASS taupo_dtm-recovered` (30 passed, the committed LEF abstract
+held to the one just built among them), all ten own checks passed with
+their planted faults refused, and `signoff/pending` is empty.
+`signoff run signoff/taupo_dtm.toml --release` then gave `SIGNOFF PASS` for
+both variants (29 and 31 checks passed), with nothing open and the record
+check passing against `runs/signoff.csv`.
 
-Both variants of the block are **signed off** by run 10, `make signoff
-SIGNOFF_ARGS=--record` in a fresh clone of commit 824efbd with an empty
-build folder and the default settings: `SIGNOFF PASS taupo_dtm-base` (28
-checks passed) and `SIGNOFF PASS taupo_dtm-recovered` (29 checks passed,
-the frozen table against the base database among them). All ten of the
-project's own checks passed, each with its planted faults refused, and
-`signoff/pending` is empty. `make` exited 2 in that run only because
-`clock_report` was still listed as pending there while it passed; the row
-is removed since.
+Release 1.0 (commit 521b6e0) had exited 0 in run 11 only by reusing run
+10's build folder. A clean rebuild of it on a second machine of the same
+kind ended with `SIGNOFF FAIL taupo_dtm-recovered` on `rebuilt`, because
+its timing models differed from the committed ones by 1 to 2 ps, so
+release 1.0 does not rebuild to a signed-off block. A clean rebuild
+repeats exactly only up to detailed placement (run 12 and
+`doc/physical.rst`, section 9.1), so release 1.0.1 commits only the LEF
+abstract, which every rebuild repeats, and the Liberty models, netlists and
+SPEF come from the build that made the GDS (`doc/integration.rst`,
+section 7).
 
-Closed since run 09: the clock skew (39.6 ps at SS against the physical
-plan's 60 ps, from 69.4 ps; one register had hung on a trunk net of the
-clock tree a leaf stage early, and the clock tree stage now moves such
-registers to a leaf buffer), and the leakage own check, which now runs
-through `make signoff` and passes. The hand-off views (LEF abstract and
-Liberty at SS, TT and FF) are committed under `views/`, and the recovered
-variant's sign-off holds them to the ones it builds (`[[rebuilt]]`).
+Open: nothing in the sign-off or the own checks of release 1.0.1.
+Weaknesses that stay are listed below the table.
 
-Open: nothing in the sign-off or the own checks. Weaknesses that stay are
-listed below the table.
+Since release 1.0.1, the main branch carries the work toward release 1.1:
+spare cell clusters placed after global placement (run 14, to global route
+only), an ECO stage that routes only the nets whose pins changed, with a
+full reroute as its fallback, and hold at FF repaired to 14 ps whenever the
+routed block is under 6 ps. None of it is signed off yet, and the figures
+below do not include it.
 
-The figures below are from run 10 (commit 824efbd, `NUM_CORES=12`), and
-run 11 on release 1.0 read them again unchanged.
+The figures below are from run 13 (release 1.0.1, commit 41f08cc,
+`NUM_CORES=12`).
 `make ci` passed through `.ci/run` under `env -i` in a fresh clone of commit
 744e86c in 17 min 16 s with the default split of 5 cores for the function
 checks (2 min 8 s) and 10 for the flow.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS, func | 889 ps, WNS >= 0 | +20.1 ps recovered, +46.0 ps base, TNS 0 | run 10, sign-off |
-| Setup at FF, and in shift mode | WNS >= 0 | met (shift +2,331 ps at SS) | run 10, sign-off |
-| Hold at FF, func and shift | >= 0 | +3.9 ps recovered and base | run 10, sign-off |
-| Clock-pin slew at TT | <= 60 ps | 39.7 ps worst | run 10, sign-off |
-| Port registers against the mean arrival | within 5% of the period or 30 ps | 15.7 ps | run 10, sign-off |
-| Clock net transitions, every pin | 90 ps at SS, 60 ps at TT (physical plan) | 53.5 ps, 50.1 ps | run 10, `clock_report.tcl` |
-| Clock skew at the registers | 60 ps (physical plan) | 39.6 ps SS, 39.4 ps TT, 39.1 ps FF | run 10, `clock_report.tcl` |
-| Routing | no DRC, LVS or router marker | DRC, LVS and routing pass | run 10, sign-off |
-| Static IR drop | <= 2% per rail | 1.64% (11.5 mV), fed at the M8 crossings | run 10, sign-off |
-| Power, workload at 889 ps | reported | 44.2 mW recovered, 45.3 mW base, at TT | run 10, sign-off |
-| Leakage at TT, standard cells | reported | 0.1995 mW base, 0.0323 mW recovered (83.8% less) | run 10, `leakage.tcl` |
-| Leakage at TT, SRAMs | reported | 0.6445 mW (typical view, estimate) | run 10, `leakage.tcl` |
-| Vt mix, recovered | SLVT <= 28%, RVT >= 30% | SLVT 1.2%, RVT 83.1% (base 20.9%, 61.7%) | run 10, `vt_mix.tcl` |
-| Scan | 8 chains, shift through each | all 8 shift (1,053 or 1,054 flops) | run 10, `make scan-shift` |
+| Clock, setup at SS, func | 889 ps, WNS >= 0 | +20.1 ps recovered, +44.0 ps base, TNS 0 | run 13, sign-off |
+| Setup at FF, and in shift mode | WNS >= 0 | met (shift +2,330 ps at SS) | run 13, sign-off |
+| Hold at FF, func and shift | >= 0 | +4.1 ps recovered and base | run 13, sign-off |
+| Clock-pin slew at TT | <= 60 ps | 39.2 ps worst | run 13, sign-off |
+| Port registers against the mean arrival | within 5% of the period or 30 ps | 15.5 ps | run 13, sign-off |
+| Clock net transitions, every pin | 90 ps at SS, 60 ps at TT (physical plan) | 53.7 ps, 50.3 ps | run 13, `clock_report.tcl` |
+| Clock skew at the registers | 60 ps (physical plan) | 40.7 ps SS, 40.5 ps TT, 40.2 ps FF | run 13, `clock_report.tcl` |
+| Routing | no DRC, LVS or router marker | DRC, LVS and routing pass | run 13, sign-off |
+| Static IR drop | <= 2% per rail | 1.64% (11.5 mV), fed at the M8 crossings | run 13, sign-off |
+| Power, workload at 889 ps | reported | 44.2 mW recovered, 45.3 mW base, at TT | run 13, sign-off |
+| Leakage at TT, standard cells | reported | 0.1995 mW base, 0.0324 mW recovered (83.8% less) | run 13, `leakage.tcl` |
+| Leakage at TT, SRAMs | reported | 0.6445 mW (typical view, estimate) | run 13, `leakage.tcl` |
+| Vt mix, recovered | SLVT <= 28%, RVT >= 30% | SLVT 1.3%, RVT 83.1% | run 13, `vt_mix.tcl` |
+| Scan | 8 chains, shift through each | all 8 shift (1,053 or 1,054 flops) | run 13, `make scan-shift` |
 | Throughput | 2 pixels per cycle | 2.0 | bench `test=workload` |
 | Latency | <= 24 cycles | 17 cycles | bench `test=workload` |
 | Table rebuild | <= 20,000 cycles | 9,232 (13,993 worst-case builder count) | bench `test=workload` |
 | Coverage | 90% of lines and branches | 98.9% lines, 98.1% branches | sign-off coverage, in CI |
-| Outline | about 1.6:1, 56% starting utilization, die <= 24,923 um2 | 198.936 x 125.280 um die (24,922.7 um2), 194.616 x 120.960 um core | run 10, floorplan |
-| Size | about 83,000 synthesized cells, at most 100,000 | 82,980 synthesized, 88,301 placed and routed without fill | run 10, sign-off |
+| Outline | about 1.6:1, 56% starting utilization, die <= 24,923 um2 | 198.936 x 125.280 um die (24,922.7 um2), 194.616 x 120.960 um core | run 13, floorplan |
+| Size | about 83,000 synthesized cells, at most 100,000 | 82,980 synthesized, 88,326 placed and routed without fill | run 13, sign-off |
 
 Known weaknesses: hold at FF has about 4 ps of margin. The gate-level
 simulations have no delays. The SRAMs' leakage and every SRAM arc at SS and
