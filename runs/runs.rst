@@ -40,4 +40,5 @@ Run   Design                          Stage        WNS (ps)   TNS (ps)   Hold   
 14    e37623f, spares, placement      placement    +39.6      0.0        -1.7      0         --    88,777      11,315 cells
 14    e37623f, spares, clock tree     clock tree   +12.6      0.0        +10.5     --        --    --          --
 14    e37623f, spares, global route   global rt.   +19.8      0.0        +7.1      0         --    --          --
+15    2e2793f, ECO round on run 10    ECO repair   +43.6      0.0        +14.0     --        --    --          --
 ====  ==============================  ===========  =========  =========  ========  ========  ====  ==========  =================
