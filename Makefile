@@ -359,8 +359,20 @@ clock-report-fault: $(RECOVERED).gds
 	test $$status -ne 0 && grep -q "^FAIL  clock transition" $(CHECKS)/clock_fault_leaf.log
 	echo "clock_report refused the late SRAM clock and the unbuffered leaf"
 
+# The spare clusters are marked on the routed picture with ImageMagick: the
+# picture of the spares alone, less the SRAMs and the 30 pixels around them
+# (labels and pin-edge blockages), gives the mask.
 picture: $(RECOVERED).gds
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/scripts/picture.tcl
+	convert $(REPORTS)/spares_only.png -fuzz 8% -fill white -opaque "#C9F3A6" -opaque "#C3F37A" \
+	  -fuzz 0 -fill black +opaque white -colorspace Gray -morphology Dilate Square:30 $(REPORTS)/spares_srams.png
+	convert $(REPORTS)/spares_only.png -alpha off -colorspace Gray -threshold 8% \
+	  -morphology Close Square:4 -morphology Open Square:2 \
+	  \( $(REPORTS)/spares_srams.png -alpha off -negate \) -compose Multiply -composite \
+	  -morphology Dilate Disk:3 $(REPORTS)/spares_mask.png
+	convert $(REPORTS)/routed.png -modulate 55 \
+	  \( -size $$(identify -format %wx%h $(REPORTS)/routed.png) xc:"#FF30FF" $(REPORTS)/spares_mask.png \
+	     -alpha off -compose CopyOpacity -composite \) -compose Over -composite $(REPORTS)/routed_spares.png
 
 # IR feed points from the final grid; the committed copy must match.
 power-sources: $(RESULTS)/6_final.gds

@@ -110,7 +110,8 @@ the output flags (P2). With them synthesis gives 82,980 cells.
 The project needs the machine's `signoff` command (the project's sign-off;
 only its `SIGNOFF PASS` is signed off), OpenROAD-flow-scripts with the ASAP7
 platform in `$FLOW_HOME`, OpenROAD, Yosys, KLayout with its Python module
-(`$PYTHON_EXE`), Icarus Verilog, Verilator, GNU Make and Python 3.
+(`$PYTHON_EXE`), Icarus Verilog, Verilator, GNU Make and Python 3, and
+ImageMagick for `make picture`.
 
 ## Use
 
