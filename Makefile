@@ -128,7 +128,7 @@ $(eval $(call stamp,detail_place,$(RESULTS)/3_3_repair.odb flow/scripts/detail_p
 $(eval $(call stamp,cts,$(RESULTS)/3_4_detail_place.odb flow/scripts/cts.tcl flow/scripts/clock_tree.tcl $(TCL) $(SDC),$(PLACE_SETTINGS)))
 $(eval $(call stamp,grt,$(RESULTS)/4_1_cts.odb flow/scripts/global_route.tcl flow/scripts/clock_tree.tcl $(TCL) $(SDC),$(ROUTE_SETTINGS)))
 $(eval $(call stamp,route,$(RESULTS)/5_1_grt.odb flow/scripts/detail_route.tcl $(TCL),$(ROUTE_SETTINGS)))
-$(eval $(call stamp,eco,$(RESULTS)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/clock_tree.tcl $(TCL) $(SDC),$(ROUTE_SETTINGS) $(ECO_REPAIR) $(ECO_HOLD_FLOOR) $(ECO_HOLD_MARGIN)))
+$(eval $(call stamp,eco,$(RESULTS)/5_2_route.odb flow/scripts/eco.tcl flow/scripts/eco_route.tcl flow/scripts/clock_tree.tcl $(TCL) $(SDC),$(ROUTE_SETTINGS) $(ECO_REPAIR) $(ECO_HOLD_FLOOR) $(ECO_HOLD_MARGIN)))
 $(eval $(call stamp,final,$(RESULTS)/5_3_eco.odb flow/scripts/final.tcl flow/scripts/vt_mix.tcl $(TCL) $(SDC),$(ROUTE_SETTINGS)))
 $(eval $(call stamp,gds,$(RESULTS)/6_final.def,$(ASAP7_USE_VT)))
 $(eval $(call stamp,recover,$(RESULTS)/6_final.def flow/scripts/recover.tcl flow/scripts/vt_mix.tcl flow/scripts/parasitics.tcl $(TCL) $(SDC),$(ROUTE_SETTINGS) $(VT_RECOVER_SLACK)))

@@ -168,68 +168,117 @@ proc route_violations {report} {
   return $count
 }
 
-# The router can stop on a net that the ECO did not touch, with a pin left
-# without an access point (DRT-1231). That net's wires are removed as well,
-# and the route is run again.
+# Each detailed route runs in a child session (eco_route.tcl) on the
+# legalized database that this session writes, so that every attempt starts
+# the router afresh. The child's status: routed, stopped on pins without
+# access points (DRT-1231), or failed.
+set legal_odb  $results_dir/5_3_eco_legal.odb
+set routed_odb $results_dir/5_3_eco.odb
 set drc_report $reports_dir/5_3_eco_drc.rpt
+set pins_file  $reports_dir/5_3_eco_stopped_pins.txt
+
+proc route_child {mode attempt} {
+  global legal_odb routed_odb drc_report pins_file build_dir
+  write_db $legal_odb
+  file delete $routed_odb $pins_file
+  set ::env(ECO_ROUTE_MODE) $mode
+  set ::env(ECO_ROUTE_IN)   $legal_odb
+  set ::env(ECO_ROUTE_OUT)  $routed_odb
+  set ::env(ECO_ROUTE_DRC)  $drc_report
+  set ::env(ECO_ROUTE_PINS) $pins_file
+  set log $build_dir/logs/5_3_eco_route_$attempt.log
+  set failed [catch {
+    exec openroad -no_init -no_splash -threads [ord::thread_count] -exit \
+      -log $log flow/scripts/eco_route.tcl >@ stdout 2>@ stderr
+  } message]
+  if {!$failed && [file exists $routed_odb]} {
+    return routed
+  }
+  if {$failed && [lindex $::errorCode 0] eq "CHILDSTATUS"
+      && [lindex $::errorCode 2] == 3 && [file exists $pins_file]} {
+    return stopped
+  }
+  puts "ECO route attempt $attempt ($mode) failed: $message"
+  return failed
+}
+
+# Resolves a pin named by the router (hierarchy and brackets escaped) to its
+# instance.
+proc pin_instance {block pin} {
+  set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+  foreach name [list $inst_name [string map {\\ {}} $inst_name]] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
+# A pin that the router left without an access point has the wires of every
+# net on its cell removed, and the route runs again, at most three times.
 set route_mode incremental
 set rerouted [llength $touched]
 set attempts 0
+set stopped_pins {}
+set violations -1
 while {[llength $touched] > 0} {
   incr attempts
-  file delete $drc_report
-  if {![catch {
-    detailed_route \
-      -droute_end_iter      64 \
-      -or_seed              42 \
-      -output_drc           $drc_report \
-      -verbose 1
-  } message]} {
+  set status [route_child incremental $attempts]
+  puts "Incremental route attempt $attempts: $status"
+  if {$status eq "routed"} {
+    set violations [route_violations $drc_report]
+    if {$violations != 0} {
+      puts "Incremental route attempt $attempts leaves $violations violations"
+      set route_mode failed
+    }
     break
   }
-  puts "Detailed route attempt $attempts stopped: $message"
-  if {$attempts >= 3 || ![string match "*1231*" $message]} {
+  if {$status ne "stopped" || $attempts >= 3} {
     set route_mode failed
     break
   }
-  set stopped 0
-  foreach word [regexp -all -inline {[^\s,;:'\"()]+} $message] {
-    set net [$block findNet $word]
-    if {$net eq "NULL"} {
-      set iterm [$block findITerm $word]
-      if {$iterm ne "NULL"} {
-        set net [$iterm getNet]
+  set channel [open $pins_file]
+  set pins [split [string trim [read $channel]] \n]
+  close $channel
+  set cleared 0
+  foreach pin $pins {
+    lappend stopped_pins $pin
+    set inst [pin_instance $block $pin]
+    if {$inst eq "NULL"} {
+      puts "Stopped pin $pin names no instance"
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+        incr rerouted
       }
     }
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      incr stopped
-      incr rerouted
-    }
   }
-  if {$stopped == 0} {
+  puts "Route stopped on [llength $pins] pins: wires removed from $cleared nets, routing again"
+  if {$cleared == 0} {
     set route_mode failed
     break
   }
-  puts "Wires removed from $stopped nets, routing again"
 }
-
-set violations 0
-if {[llength $touched] > 0} {
-  set violations [route_violations $drc_report]
-}
-if {![design_is_routed] || $violations != 0} {
-  set route_mode failed
+if {[llength $touched] == 0} {
+  write_db $routed_odb
+  set violations 0
 }
 puts "Incremental route: $route_mode, $violations violations, [expr {[clock seconds] - $route_start}] s"
 dict set record incremental_route_s [expr {[clock seconds] - $route_start}]
 dict set record incremental_attempts $attempts
+dict set record incremental_violations $violations
+dict set record stopped_pins [join $stopped_pins " "]
 
 # ==== Full reroute ====
 
 # Fallback when the incremental round leaves violations or stops: every
-# signal wire is removed and the block is routed again from a fresh global
-# route.
+# signal wire is removed and the child session routes the block again from a
+# fresh global route.
 if {$route_mode eq "failed"} {
   set route_start [clock seconds]
   set rerouted 0
@@ -239,30 +288,25 @@ if {$route_mode eq "failed"} {
       incr rerouted
     }
   }
-  global_route -congestion_iterations 50 -verbose \
-    -congestion_report_file $reports_dir/congestion_eco.rpt
-  file delete $drc_report
-  detailed_route \
-    -droute_end_iter      64 \
-    -or_seed              42 \
-    -output_drc           $drc_report \
-    -verbose 1
-  set violations [route_violations $drc_report]
+  set status [route_child full full]
+  set violations [expr {$status eq "routed" ? [route_violations $drc_report] : -1}]
   set route_mode full
-  puts "Full reroute: $violations violations, [expr {[clock seconds] - $route_start}] s"
+  puts "Full reroute: $status, $violations violations, [expr {[clock seconds] - $route_start}] s"
   dict set record full_route_s [expr {[clock seconds] - $route_start}]
 }
 
-if {![design_is_routed] || $violations != 0} {
-  error "the ECO route leaves unrouted nets or $violations violations"
+if {![file exists $routed_odb] || $violations != 0} {
+  error "the ECO route leaves no routed database or $violations violations"
 }
+file delete $legal_odb
 dict set record route_mode    $route_mode
 dict set record nets_rerouted $rerouted
 
 # ==== Timing after the ECO ====
 
-write_db $results_dir/5_3_eco.odb
-read_extracted $results_dir/5_3_eco.odb $results_dir/5_3_eco.spef {slow fast}
+# This session holds the repaired netlist and placement without the new
+# wires; the routed database's extracted parasitics are read onto it.
+read_extracted $routed_odb $results_dir/5_3_eco.spef {slow fast}
 report_worst_slack -max
 report_worst_slack -min
 report_tns
