@@ -1843,31 +1843,31 @@ MACRO taupo_dtm
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0 0 198.936 123.791 ;
+     RECT  0.000 0.000 198.936 125.280 ;
     LAYER LVTP ;
-     RECT  0 0 198.936 123.791 ;
+     RECT  0.000 0.000 198.936 125.280 ;
     LAYER RVTN ;
-     RECT  0 0 198.936 123.791 ;
+     RECT  0.000 0.000 198.936 125.280 ;
     LAYER RVTP ;
-     RECT  0 0 198.936 123.791 ;
+     RECT  0.000 0.000 198.936 125.280 ;
     LAYER SLVTN ;
-     RECT  0 0 198.936 123.791 ;
+     RECT  0.000 0.000 198.936 125.280 ;
     LAYER SLVTP ;
-     RECT  0 0 198.936 123.791 ;
+     RECT  0.000 0.000 198.936 125.280 ;
     LAYER M1 ;
-     RECT  0 0 198.936 123.791 ;
+     RECT  0.000 0.000 198.936 125.280 ;
     LAYER M2 ;
-     RECT  0 0 198.936 123.791 ;
+     RECT  0.000 0.000 198.936 125.280 ;
     LAYER M3 ;
-     RECT  0 0 198.936 123.791 ;
+     RECT  0.000 0.000 198.936 125.280 ;
     LAYER M4 ;
-     RECT  0 0 198.936 123.791 ;
+     RECT  0.000 0.000 198.936 125.280 ;
     LAYER M5 ;
-     RECT  0 0 198.936 123.791 ;
+     RECT  0.000 0.000 198.936 125.280 ;
     LAYER M6 ;
-     RECT  0 0 198.936 123.791 ;
+     RECT  0.000 0.000 198.936 125.280 ;
     LAYER M7 ;
-     RECT  0 0 198.936 123.791 ;
+     RECT  0.000 0.000 198.936 125.280 ;
   END
 END taupo_dtm
 END LIBRARY

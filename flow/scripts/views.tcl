@@ -182,6 +182,36 @@ if {$step eq "parasitics"} {
   set channel [open $raw]
   set lef [read $channel]
   close $channel
+
+  # The bloated obstruction ends at the highest shape of the layout, which
+  # is a routed wire and moves between builds (123.791 um in run 13, 123.755
+  # um in run 17). Each used layer is obstructed over the whole die instead,
+  # so that the abstract depends on the outline and the pins only.
+  if {![regexp -indices "\n  OBS\n.*?\n  END\n" $lef range]} {
+    error "the abstract has no obstruction section"
+  }
+  set layers {}
+  foreach {line layer} [regexp -all -inline {LAYER (\S+) ;} [string range $lef {*}$range]] {
+    lappend layers $layer
+  }
+  if {[llength $layers] == 0} {
+    error "the abstract's obstruction section names no layer"
+  }
+  set die [$block getDieArea]
+  set die_rect [format "RECT  %.3f %.3f %.3f %.3f ;" \
+                  [dbu_to_um [$die xMin]] [dbu_to_um [$die yMin]] \
+                  [dbu_to_um [$die xMax]] [dbu_to_um [$die yMax]]]
+  set obs "\n  OBS\n"
+  foreach layer $layers {
+    append obs "    LAYER $layer ;\n     $die_rect\n"
+  }
+  append obs "  END\n"
+  set lef [string replace $lef {*}$range $obs]
+  puts "Obstruction: [llength $layers] layers over the die, $die_rect"
+  set channel [open $raw w]
+  puts -nonewline $channel $lef
+  close $channel
+
   foreach {net use} {VDD POWER VSS GROUND} {
     set straps 0
     foreach swire [[$block findNet $net] getSWires] {
