@@ -16,7 +16,10 @@ the fix carried into the specification and the test or run that covers
 each. R1 to R8 come from the review of the plan. S1 to S3 come from a second
 reading of the plan and the requirements. P1 and P2 come from a review of
 the design as of run 08 (commit 263f83b). V1 comes from a clean rebuild of
-release 1.0 (commit 521b6e0) on a second machine of the same kind.
+release 1.0 (commit 521b6e0) on a second machine of the same kind. E1 to
+E5 come from a reading of the plan for spare cells, the ECO round and the
+hold margin of release 1.1 against the released project, before any of it
+was run.
 
 .. list-table::
    :header-rows: 1
@@ -251,3 +254,67 @@ release 1.0 (commit 521b6e0) on a second machine of the same kind.
        commit 41f08cc from a clean checkout with an empty build folder:
        exit 0, SIGNOFF PASS for both variants with ``rebuilt`` passing on
        the committed LEF, and all ten own checks passing).
+   * - E1
+     - An ECO route that keeps every other wire is not what this router
+       does. Run 05's incremental global route was followed by 791,008
+       violations in the first detailed-route iteration, and the router
+       moves neighbouring wires whatever their wire type, so the signed-off
+       block is not the one that was repaired.
+     - high
+     - The ECO stage starts the incremental global route before the first
+       edit, with the global route stage's layer adjustment, removes only
+       the wires of nets whose pins changed or moved, and keeps a full
+       reroute as the fallback when the round stops or leaves violations.
+       Each detailed route runs in a child session; a route stopped on
+       DRT-1231 has the wires of every net on the named pins' cells
+       removed and runs again. It reports cells added, resized and moved,
+       nets rerouted, attempts and the route time.
+     - Run 15 (first iteration of the round on run 10's routed block: 348
+       violations at 90% against 11,118 for a full reroute). Run 16: the
+       round stopped on DRT-1231, and the full reroute in the same session
+       ended with 140 violations. Run 17: the first child attempt stopped
+       on DRT-1231, the second left 144 violations after two iterations
+       and was stopped by memory, and the full reroute in a child session
+       routed clean (Taupo-DTM Physical Implementation, section 10).
+       Open: the round has not yet routed a block clean.
+   * - E2
+     - Spare scan flip-flops with SE tied would be stitched by the
+       placement-order stitcher, which takes every SDFH, and would then
+       load D in shift, so the scan shift fails. Left out of the chains,
+       they fail the floorplan check's count of scan flops.
+     - high
+     - Spare flip-flops join the chains with D tied and SE on ``scan_en``.
+     - ``make scan-shift`` in run 17 (every chain shifts), and
+       ``make check-floorplan-fault``, whose planted spare flop taken out
+       of chain 2 is refused.
+   * - E3
+     - A frozen table on the base variant that keeps placement fails on
+       every ECO that resizes a cell, since a resized cell may move and a
+       removed buffer counts as moved.
+     - high
+     - The base variant's frozen table against the routed block before the
+       ECO keeps logic, clock tree, pins and outline, and not placement.
+     - The ``frozen`` check of ``taupo_dtm-base`` in run 17 (18 of 18
+       items passed).
+   * - E4
+     - The ECO repaired hold only under 1 ps, and the full reroute then
+       lost about 6 ps, so no run had ended above 5 ps at FF, while flat
+       chip timing reads hold inside an ASAP7 block 4 to 6 ps worse than
+       the block alone.
+     - high
+     - The ECO repairs hold whenever the routed block is under 6 ps
+       (``ECO_HOLD_FLOOR``), to 14 ps (``ECO_HOLD_MARGIN``), which covers
+       the 6.1 ps that run 10's full reroute lost and 2 ps of spread
+       between rebuilds.
+     - Sign-off hold at FF in ``func`` and ``shift`` in run 17: +11.2 ps
+       base and +11.6 ps recovered (repair +14.00 ps, after the full
+       reroute +11.23 ps).
+   * - E5
+     - Spare cells placed before global placement raise the starting
+       utilization by about a point at the frozen outline, past the
+       floorplan check's tolerance.
+     - medium
+     - The spares are created after global placement, 1.5% of the
+       standard-cell area, so the starting utilization stays at 56%.
+     - ``make check-floorplan`` in run 17 (utilization 55.07% before the
+       spares and 55.77% after, starting utilization held at 56%).

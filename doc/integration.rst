@@ -27,6 +27,8 @@ Signal pins            220 (west 101, east 100, south 19)
 Supply pins            VDD and VSS, vertical straps on M7
 Layers used            M1 to M7
 Clock                  ``core_clk``, 889 ps in ``func``, 5 ns in ``shift``
+Spare cells            61 clusters of 23 cells (``spare_*``), 1.5% of
+                       the standard-cell area, for metal-only fixes
 =====================  ==============================================
 
 2. Pins
@@ -114,6 +116,16 @@ captured by a flip-flop at its pin. ``m_axis_tready`` selects the output
 register's next beat in the cycle it arrives, and ``core_rst_n`` clears the
 two handshake flip-flops at the west and east pins before it is registered,
 so both use the whole input budget with no multicycle exception.
+
+The block leaves margin inside itself for chip-level timing. Hold at FF is
+at least 6 ps in both modes and both variants (+11.2 ps base and +11.6 ps
+recovered in run 17, the 1.1 candidate, which is not yet a release), which
+covers the 4 to 6 ps by which flat timing of a chip reads hold inside an
+ASAP7 block worse than the block alone. Setup at SS is +50.7 ps on the
+base block and +20.0 ps on the delivered, recovered block in run 17, since
+the leakage recovery stops at 20 ps. The chip's own paths to
+and from the ports are covered by the budgets above and by no part of
+these margins.
 
 3. Clock and reset
 ==================
@@ -354,10 +366,11 @@ missing corners.
 The weaknesses known at delivery are listed below.
 
 - The gate-level simulations have no delays.
-- Hold at FF has about 4 ps of margin (3.9 ps in run 10).
 - The clock tree is balanced on placement estimates. Between the estimate
   and the routed block the lane gate's branch moves about 25 ps earlier
   against the ramp gate's (run 09's databases); the routed spread stays
   within 40 ps.
-- An ECO that must add cells costs a second full detailed route on the
-  router version in use.
+- An ECO that must add cells still costs a second full detailed route.
+  The incremental round stopped on pins without access points in runs 16
+  and 17 and has not yet routed a block clean; run 17 fell back to the
+  full reroute (Taupo-DTM Physical Implementation, section 10).

@@ -495,17 +495,83 @@ platform's rules and that is read for each corner. Extraction inside a
 session with both corners loaded leaves the wire loads off the slow corner,
 and it drops the router's patches from a database that is written later.
 
-The ECO stage (``ECO_REPAIR=1``, the default) repairs setup misses of the
-routed block, and hold when the worst hold slack is under 1 ps, to a margin
-of 10 ps, in up to four passes. Cells that existed before are locked while
-the new ones are legalized. If any cell was added or changed, every signal
-wire is removed and the block is routed again from a fresh global route. On
-this router version an incremental global route over a routed block
-over-counts the gcells under the old wires, and the detailed router then
-routes every guided net again with the old wires in place (791,008
-violations in its first iteration, run 05), so an ECO costs a full detailed
-route. With nothing to repair the block passes unchanged. ``ECO_REPAIR=0``
-passes it through in any case, with its timing reported.
+The ECO stage (``ECO_REPAIR=1``, the default) works on the routed block as
+an incremental round. The incremental global route is started, with the
+global route stage's 25% adjustment, before the first edit. Setup misses
+are then repaired, and hold is repaired when the routed block's worst hold
+slack is under ``ECO_HOLD_FLOOR``, to ``ECO_HOLD_MARGIN``, in up to four
+passes (section 10.2). Cells that existed before are locked while the new
+and resized ones are legalized. The wires of each net whose pins changed
+or moved are removed, and the incremental global route gives those nets
+new guides. The stage then writes the legalized block and routes it in a
+child session (``flow/scripts/eco_route.tcl``), whose detailed router
+routes the guided nets around the wires that stay. Where the router stops
+on a pin without an access point (DRT-1231), the child names the pins,
+read from a copy of the router's output, since the Tcl error carries only
+the message number; the stage removes the wires of every net on those
+pins' cells and routes again, up to three attempts. If the round stops for
+another reason or leaves violations, every signal wire is removed and a
+child session routes the block again from a fresh global route. With
+nothing to repair the block passes unchanged, and ``ECO_REPAIR=0`` passes
+it through in any case, with its timing reported. The stage writes the
+cells added, resized and moved, the nets rerouted, the attempts, the pins
+that stopped the router, the route time and the slack before the repair,
+after it and after the route to ``reports/5_3_eco.json``.
+
+Each detailed route has a session of its own because a route run in the
+session of one that stopped does not start afresh: in run 16 the full
+reroute that followed the stopped round in the same session ended with the
+same 140 violations as the round. The round keeps the wires of every
+untouched net, but the router still finds access points for every pin and
+passes over every tile in its first iteration, and it holds about 25 GB,
+on 3 threads as on 12. Only one detailed route of the block fits on the
+build machine at a time; in run 17 a second build's detailed route beside
+the ECO's ran the machine out of memory and stopped both. The ECO routes
+of runs 13, 16 and 17 are compared below.
+
+=====================================  ===============  ===================  ========================
+Figure                                 Run 13           Run 16               Run 17
+=====================================  ===============  ===================  ========================
+Hold at FF before and after repair     -0.8 / +10.0 ps  +1.9 / +14.0 ps      +0.9 / +14.0 ps
+Cells added                            108              300                  318
+Nets with wires removed                every signal     598                  634
+Route sessions                         one, full        one, incremental,    child sessions
+                                                        then full            (``eco_route.tcl``)
+First attempt                          full, clean      341 and 140          DRT-1231 on an SE pin
+                                       in 27 min        violations, then     in pin access, 53 s
+                                                        DRT-1231
+Second attempt                         --               full in the same     5 nets cleared; 400 and
+                                                        session: 140         144 violations, then
+                                                        violations           stopped by memory
+Fallback                               --               --                   clean, 44 min on
+                                                                             8 threads
+=====================================  ===============  ===================  ========================
+
+In run 16 the round stopped in its third iteration with DRT-1231 on the
+scan input of a lane-0 pixel register
+(``u_pixel_pipe/u_lane_0/pixel_2[24]``), and the retry of that version of
+the stage, which looked for the net in the Tcl error, found none. In run
+17 the first attempt stopped in pin access on the scan enable of a
+curve-builder register (``u_builder/u_solver/ellipse[0].out_q1[50]``). The
+second attempt, with the wires of the five nets on that cell removed,
+passed pin access and left 400 and then 144 violations after its first
+two iterations, close to run 16's 341 and 140, before it was stopped. The
+pins named by DRT-1231 in both runs are scan pins of registers beside new
+hold buffers; whether the residue of about 140 violations lies at those
+cells was not established. The round has therefore not yet routed a
+block clean, and E1 stays open with the full reroute in use.
+
+Run 05's incremental attempt differed from this round in three ways. It
+extracted the parasitics inside the ECO session, which drops the router's
+patches from the routed nets, so the detailed router most likely met a
+block whose untouched wires were no longer clean (this was not
+reproduced). It ran the incremental global route with no layer adjustment,
+while the guides of the untouched nets came from a route at 25%. And it
+repaired against the wrong slow-corner reading, so it inserted 878 and then
+968 buffers over the whole block. The incremental global route of this
+round ended with no overflow and no GRT-0116, and its first iteration left
+341 (run 16) and 400 (run 17) violations against about 22,000 for a full
+reroute.
 
 The final stage fills the rows with decaps and fillers of each flavour and
 writes the base block's database, DEF and netlist. The GDS merges the cell
@@ -540,6 +606,41 @@ differed from routed timing by up to 30 ps before the extraction was moved
 to a child session. The 20 ps keep the recovered block clear of that
 estimate error should it return, and leave the uncertainty of 27 ps in the
 constraints untouched.
+
+10.2 Hold margin
+----------------
+
+The routed block must leave at least 6 ps of hold slack at FF, in both
+modes and in both variants. Flat chip timing (both netlists, with the SPEF
+of each copy) reads hold inside an ASAP7 block 4 to 6 ps worse than the
+block's own timing, so 6 ps is the floor below which chip-level timing may
+see a hold miss inside the macro. The recovery swaps flavours only off the
+clock network, and a slower data path only adds hold slack, so the
+recovered block keeps the base block's worst hold.
+
+The repair aims above the floor by the slack that the route takes back.
+The repair reads the untouched nets from the extracted SPEF and the new
+nets from estimates, and the figures after the route are extracted again.
+In run 10 the repair reached +10.0 ps and the routed block read +3.9 ps
+after the full reroute, so the route took back 6.1 ps. The margin of 14 ps
+is the floor plus those 6.1 ps, since the full reroute stands as the
+fallback, plus 2 ps for the spread between rebuilds (hold +4.3 ps against
++3.9 ps in section 9.1). In run 17 the repair reached +14.00 ps and the
+block read +11.23 ps after the full reroute, a loss of 2.77 ps, and the
+sign-off read +11.2 ps on the base block and +11.6 ps on the recovered
+block (run 17, step 2). The loss of run 10 was the larger of the two
+measured, and the margin stays at 14 ps. The settings are given below.
+
+===================  =======  ================================================
+Setting              Default  Meaning
+===================  =======  ================================================
+``ECO_HOLD_FLOOR``   6        hold slack at FF under which hold is repaired (ps)
+``ECO_HOLD_MARGIN``  14       hold margin of the repair (ps)
+===================  =======  ================================================
+
+The hold repair must leave setup met at SS. In run 17 the 318 hold buffers
+left setup at +53.3 ps, as before the repair, and +50.7 ps after the
+route.
 
 11. Sign-off
 ============

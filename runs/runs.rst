@@ -41,4 +41,8 @@ Run   Design                          Stage        WNS (ps)   TNS (ps)   Hold   
 14    e37623f, spares, clock tree     clock tree   +12.6      0.0        +10.5     --        --    --          --
 14    e37623f, spares, global route   global rt.   +19.8      0.0        +7.1      0         --    --          --
 15    2e2793f, ECO round on run 10    ECO repair   +43.6      0.0        +14.0     --        --    --          --
+16    706ff2d, clean, ECO in session  ECO route    +50.8      0.0        +14.0     0         140   --          --
+17    208f103, ECO child sessions     ECO route    +50.7      0.0        +11.2     0         0     --          --
+17    3ad216c, base                   sign-off     +50.7      0.0        +11.2     0         0     89,808      11,735 cells
+17    3ad216c, recovered              sign-off     +20.0      0.0        +11.6     0         0     89,808      11,735 cells
 ====  ==============================  ===========  =========  =========  ========  ========  ====  ==========  =================
