@@ -238,7 +238,10 @@ Static IR drop in the block    at most 2% of the supply on each net (budget);
 ===============================
 
 The block uses M1 to M7 and nothing above. The LEF abstract obstructs every
-layer that the block uses over the extent of the block's shapes on it, so
+layer that the block uses over the whole die (from commit 3ad216c; before
+it, over the extent of the block's shapes, which ended at the highest
+routed wire and moved between builds: 123.791 um in run 13, 123.755 um in
+run 17), so
 the chip may route over the block only on M8 and above, and reaches the
 signal pins from outside the die edge on the pin's own layer. The use of
 each layer is given below.
@@ -303,7 +306,8 @@ A clean rebuild of the block from the RTL repeats the synthesis, placement,
 clock tree and global route exactly, but not the detailed route (Taupo-DTM
 Physical Implementation, section 9.1). Only the LEF abstract, which holds
 the outline, the pins and whole-layer obstructions and no routed detail, is
-the same after every clean rebuild. It alone is committed, under
+the same after every clean rebuild, once its obstructions cover the whole
+die rather than the extent of the routed shapes. It alone is committed, under
 ``views/``, and the recovered variant's sign-off holds it to the one just
 built (``[[rebuilt]]``: the same text). The timing models follow the routed
 wires and the ECO: two clean rebuilds of release 1.0 gave port constraints

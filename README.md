@@ -44,18 +44,46 @@ section 7).
 Open: nothing in the sign-off or the own checks of release 1.0.1.
 Weaknesses that stay are listed below the table.
 
-Since release 1.0.1, the main branch carries the work toward release 1.1:
-spare cell clusters placed after global placement (run 14, to global route
-only), an ECO stage that routes only the nets whose pins changed, with a
-full reroute as its fallback, and hold at FF repaired to 14 ps whenever the
-routed block is under 6 ps. None of it is signed off yet, and the figures
-below do not include it.
+Since release 1.0.1, the main branch carries the work toward release 1.1,
+which is **not released**: spare cell clusters placed after global
+placement (61 clusters, 1.5% of the cell area), an ECO stage that routes
+only the nets whose pins changed, each route in a session of its own, with
+a full reroute as its fallback, hold at FF repaired to 14 ps whenever the
+routed block is under 6 ps, and a LEF abstract obstructed over the whole
+die. Run 17 built this candidate in one build folder with three
+invocations of `make signoff SIGNOFF_ARGS=--record` (commits 830e6dc,
+208f103 and 3ad216c; `runs/17_eco_child_sessions.rst`), the last of which
+exited 0 with `SIGNOFF PASS` for both variants (29 and 30 checks passed),
+all ten own checks passing and `signoff/pending` empty: setup at SS +50.7
+ps base and +20.0 ps recovered, hold at FF +11.2 and +11.6 ps, power 45.4
+and 44.3 mW.
+`signoff run signoff/taupo_dtm.toml --release` on that build then gave
+`SIGNOFF PASS` for both variants (30 and 31 checks passed), the record
+check holding its figures to release 1.0.1's committed ones, 17 of 17
+within bounds. The routed picture with the spare clusters marked is
+`runs/routed_spares.png` (run 17).
+
+Open for release 1.1:
+
+- A clean, single `make signoff` of one commit with an empty build folder
+  has not been run. Run 18, a clean build of 208f103, was stopped twice by
+  the kernel in its detailed route, which ran out the machine's 47 GB
+  beside run 17's ECO route and then beside run 17's sign-off, and has no
+  result. Release 1.1 is therefore
+  not tagged, and the README's table stays at release 1.0.1.
+- The incremental ECO round has not routed a block clean (review finding
+  E1). In run 16 it stopped on a pin without an access point and its
+  in-session fallback ended with 140 violations; in run 17 its first
+  attempt stopped in pin access, its second left 144 violations after two
+  iterations before it was stopped by memory, and the full reroute in a
+  session of its own routed clean (`doc/physical.rst`, section 10).
 
 The figures below are from run 13 (release 1.0.1, commit 41f08cc,
 `NUM_CORES=12`).
 `make ci` passed through `.ci/run` under `env -i` in a fresh clone of commit
-744e86c in 17 min 16 s with the default split of 5 cores for the function
-checks (2 min 8 s) and 10 for the flow.
+64d3fe1 in 18 min 12 s with the default split of 5 cores for the function
+checks and 10 for the flow; the commit after it changes only the README and
+`doc/integration.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
