@@ -275,8 +275,14 @@ was run.
        ended with 140 violations. Run 17: the first child attempt stopped
        on DRT-1231, the second left 144 violations after two iterations
        and was stopped by memory, and the full reroute in a child session
-       routed clean (Taupo-DTM Physical Implementation, section 10).
-       Open: the round has not yet routed a block clean.
+       routed clean. Run 19 (release 1.1): the first child attempt
+       stopped on DRT-1231 in its third iteration, the stage removed the
+       wires of the five nets on the named register, and the second
+       attempt routed clean (419, 141, 135, 3 and 0 violations), with no
+       full reroute; hold fell by 1.96 ps from the repair (Taupo-DTM
+       Physical Implementation, section 10). Closed by run 19. The round
+       took 3,030 s, longer than a full reroute, and why the router loses
+       the pin's access point was not established.
    * - E2
      - Spare scan flip-flops with SE tied would be stitched by the
        placement-order stitcher, which takes every SDFH, and would then
@@ -284,7 +290,7 @@ was run.
        they fail the floorplan check's count of scan flops.
      - high
      - Spare flip-flops join the chains with D tied and SE on ``scan_en``.
-     - ``make scan-shift`` in run 17 (every chain shifts), and
+     - ``make scan-shift`` in runs 17 and 19 (every chain shifts), and
        ``make check-floorplan-fault``, whose planted spare flop taken out
        of chain 2 is refused.
    * - E3
@@ -294,8 +300,10 @@ was run.
      - high
      - The base variant's frozen table against the routed block before the
        ECO keeps logic, clock tree, pins and outline, and not placement.
-     - The ``frozen`` check of ``taupo_dtm-base`` in run 17 (18 of 18
-       items passed).
+     - The ``frozen`` check of ``taupo_dtm-base`` in run 19 (4 of 4
+       items passed: logic, clock tree, pins and outline). This row gave
+       18 of 18 for run 17, which is the count of the recovered variant's
+       table; run 17's base count was not kept.
    * - E4
      - The ECO repaired hold only under 1 ps, and the full reroute then
        lost about 6 ps, so no run had ended above 5 ps at FF, while flat
@@ -308,7 +316,9 @@ was run.
        between rebuilds.
      - Sign-off hold at FF in ``func`` and ``shift`` in run 17: +11.2 ps
        base and +11.6 ps recovered (repair +14.00 ps, after the full
-       reroute +11.23 ps).
+       reroute +11.23 ps). Run 19 (release 1.1): +12.05 ps base and
+       +12.00 ps recovered (repair +14.01 ps, after the incremental round
+       +12.05 ps).
    * - E5
      - Spare cells placed before global placement raise the starting
        utilization by about a point at the frozen outline, past the
@@ -316,5 +326,6 @@ was run.
      - medium
      - The spares are created after global placement, 1.5% of the
        standard-cell area, so the starting utilization stays at 56%.
-     - ``make check-floorplan`` in run 17 (utilization 55.07% before the
-       spares and 55.77% after, starting utilization held at 56%).
+     - ``make check-floorplan`` in runs 17 and 19 (utilization 55.07%
+       before the spares and 55.77% after, starting utilization held at
+       56%).

@@ -118,12 +118,12 @@ two handshake flip-flops at the west and east pins before it is registered,
 so both use the whole input budget with no multicycle exception.
 
 The block leaves margin inside itself for chip-level timing. Hold at FF is
-at least 6 ps in both modes and both variants (+11.2 ps base and +11.6 ps
-recovered in run 17, the 1.1 candidate, which is not yet a release), which
-covers the 4 to 6 ps by which flat timing of a chip reads hold inside an
-ASAP7 block worse than the block alone. Setup at SS is +50.7 ps on the
-base block and +20.0 ps on the delivered, recovered block in run 17, since
-the leakage recovery stops at 20 ps. The chip's own paths to
+at least 6 ps in both modes and both variants (+12.05 ps base and +12.00
+ps recovered in run 19, release 1.1), which covers the 4 to 6 ps by which
+flat timing of a chip reads hold inside an ASAP7 block worse than the
+block alone. Setup at SS is +52.5 ps on the base block and +20.0 ps on the
+delivered, recovered block in run 19, since the leakage recovery stops at
+20 ps. The chip's own paths to
 and from the ports are covered by the budgets above and by no part of
 these margins.
 
@@ -140,22 +140,23 @@ from the block's mean register clock arrival, so the chip's clock skew
 between that arrival and its own registers at the ports comes out of them.
 The clock tree arcs of the timing models (section 7) give the block's
 insertion delay at each corner. The insertion delay of the routed, recovered
-block in run 10, from the clock pin to the register clock pins with the 5%
+block in run 19 (release 1.1), from the clock pin to the register clock pins with the 5%
 late derate, as ``flow/scripts/clock_report.tcl`` reads it from the
 extracted block one corner a session, is given below for the chip's tree.
 
 ======  ==================  ==================  ==============
 Corner  Mean (ps)           Range (ps)          Spread (ps)
 ======  ==================  ==================  ==============
-SS      350.8               333.8 to 373.4      39.6
-TT      268.1               251.6 to 291.0      39.4
-FF      221.5               205.4 to 244.4      39.1
+SS      348.3               326.4 to 376.6      50.2
+TT      266.1               245.0 to 289.1      44.2
+FF      219.7               199.4 to 240.1      40.7
 ======  ==================  ==================  ==============
 
 The spread is within the 60 ps of the physical plan at every corner. The
-latest registers are the ramp gate's 24, 23 ps after the mean at SS. The
-five SRAM clock pins lie within 12 ps of the registers' mean arrival
-(late and early) at SS.
+latest registers are the ramp gate's, 28 ps after the mean at SS, and the
+earliest are window-geometry registers of the pixel pipe (``outer``
+and ``step_y``), 22 ps before it. The five SRAM clock pins lie 10.8 to 16.3 ps after the registers'
+mean arrival at SS.
 
 3.2 Reset
 ---------
@@ -231,7 +232,7 @@ Feed points                    112 on VDD, 116 on VSS
 SRAM power in the analysis     1.5 mW in each fakeram7_256x34, 1.0 mW in the
                                fakeram7_128x64
 Static IR drop in the block    at most 2% of the supply on each net (budget);
-                               1.64% (11.5 mV) in run 10
+                               1.64% (11.5 mV) in run 19
 =============================  ====================================================
 
 5. Routing layers and blockages
@@ -277,14 +278,14 @@ asynchronous reset. The chains of the delivered block are given below.
 =====  ===============  ================  ===========  ============
 Chain  In               Out               Flip-flops   Out vs in
 =====  ===============  ================  ===========  ============
-0      ``scan_in[0]``   ``scan_out[0]``   1,053        inverted
-1      ``scan_in[1]``   ``scan_out[1]``   1,053        inverted
-2      ``scan_in[2]``   ``scan_out[2]``   1,053        inverted
-3      ``scan_in[3]``   ``scan_out[3]``   1,054        true
-4      ``scan_in[4]``   ``scan_out[4]``   1,053        inverted
-5      ``scan_in[5]``   ``scan_out[5]``   1,053        inverted
-6      ``scan_in[6]``   ``scan_out[6]``   1,053        inverted
-7      ``scan_in[7]``   ``scan_out[7]``   1,054        true
+0      ``scan_in[0]``   ``scan_out[0]``   1,068        true
+1      ``scan_in[1]``   ``scan_out[1]``   1,069        inverted
+2      ``scan_in[2]``   ``scan_out[2]``   1,068        true
+3      ``scan_in[3]``   ``scan_out[3]``   1,069        inverted
+4      ``scan_in[4]``   ``scan_out[4]``   1,068        true
+5      ``scan_in[5]``   ``scan_out[5]``   1,069        inverted
+6      ``scan_in[6]``   ``scan_out[6]``   1,068        true
+7      ``scan_in[7]``   ``scan_out[7]``   1,069        inverted
 =====  ===============  ================  ===========  ============
 
 In ``shift``, ``scan_en`` is held high for the whole shift. It selects the
@@ -372,9 +373,14 @@ The weaknesses known at delivery are listed below.
 - The gate-level simulations have no delays.
 - The clock tree is balanced on placement estimates. Between the estimate
   and the routed block the lane gate's branch moves about 25 ps earlier
-  against the ramp gate's (run 09's databases); the routed spread stays
-  within 40 ps.
-- An ECO that must add cells still costs a second full detailed route.
-  The incremental round stopped on pins without access points in runs 16
-  and 17 and has not yet routed a block clean; run 17 fell back to the
-  full reroute (Taupo-DTM Physical Implementation, section 10).
+  against the ramp gate's (run 09's databases); the routed spread was
+  within 40 ps up to release 1.0.1 and is 50.2 ps at SS in run 19, against
+  the plan's 60 ps.
+- An ECO that must add cells keeps the wires of every untouched net, but
+  its route is no quicker than a full reroute: the router passes over
+  every tile in its first iterations. In run 19 the incremental round
+  stopped once on a scan enable pin without an access point (DRT-1231),
+  removed the wires of that register's nets and routed clean in its
+  second attempt, 3,030 s in all; why the router loses that pin's access
+  point was not established, and the full reroute stays as the fallback
+  (Taupo-DTM Physical Implementation, section 10).

@@ -487,6 +487,14 @@ with the block and not committed (Taupo-DTM Integration Datasheet,
 section 7). The detailed router itself is deterministic at a fixed thread
 count from a given global route on one machine.
 
+Runs 17 and 19, clean builds of the spare-cell flow at 12 threads on two
+machines of the same kind, gave the same slack up to global route (setup
++19.83 ps, hold +8.67 ps), and different detailed routes: 22,117, 2,816,
+1,851, 29, 3, 3 and 0 violations in run 17 against 22,138, 2,771, 1,971,
+31, 4, 4 and 0 in run 19. Whether their global-routed databases were
+bit-identical was not compared, since run 17's build folder was lost with
+its machine.
+
 10. ECO and final views
 =======================
 
@@ -527,39 +535,59 @@ passes over every tile in its first iteration, and it holds about 25 GB,
 on 3 threads as on 12. Only one detailed route of the block fits on the
 build machine at a time; in run 17 a second build's detailed route beside
 the ECO's ran the machine out of memory and stopped both. The ECO routes
-of runs 13, 16 and 17 are compared below.
+of runs 13, 16, 17 and 19 are compared below.
 
-=====================================  ===============  ===================  ========================
-Figure                                 Run 13           Run 16               Run 17
-=====================================  ===============  ===================  ========================
-Hold at FF before and after repair     -0.8 / +10.0 ps  +1.9 / +14.0 ps      +0.9 / +14.0 ps
-Cells added                            108              300                  318
-Nets with wires removed                every signal     598                  634
-Route sessions                         one, full        one, incremental,    child sessions
-                                                        then full            (``eco_route.tcl``)
-First attempt                          full, clean      341 and 140          DRT-1231 on an SE pin
-                                       in 27 min        violations, then     in pin access, 53 s
-                                                        DRT-1231
-Second attempt                         --               full in the same     5 nets cleared; 400 and
-                                                        session: 140         144 violations, then
-                                                        violations           stopped by memory
-Fallback                               --               --                   clean, 44 min on
-                                                                             8 threads
-=====================================  ===============  ===================  ========================
+=========================  =============  ==============  ===============  ===============
+Figure                     Run 13         Run 16          Run 17           Run 19
+=========================  =============  ==============  ===============  ===============
+Hold at FF before and      -0.8 /         +1.9 /          +0.9 /           +1.0 /
+after repair (ps)          +10.0          +14.0           +14.0            +14.0
+Cells added                108            300             318              298
+Nets with wires removed    every signal   598             634              594, then 5
+Route sessions             one, full      one,            child sessions   child sessions
+                                          incremental,    (``eco_route``)  (``eco_route``)
+                                          then full
+First attempt              full, clean    341 and 140     DRT-1231 on an   401 and 138,
+                           in 27 min      violations,     SE pin in pin    then DRT-1231
+                                          then DRT-1231   access, 53 s     on the same pin
+Second attempt             --             full in the     5 nets cleared;  5 nets cleared;
+                                          same session:   400 and 144,     419, 141, 135,
+                                          140             then stopped     3, 0: clean
+                                          violations      by memory
+Fallback                   --             --              full, clean,     not needed
+                                                          44 min on 8
+                                                          threads
+Route time                 27 min         --              44 min (full)    50.5 min (both
+                                                                           attempts)
+Hold at FF after route     +4.1 ps        --              +11.23 ps        +12.05 ps
+=========================  =============  ==============  ===============  ===============
 
 In run 16 the round stopped in its third iteration with DRT-1231 on the
 scan input of a lane-0 pixel register
 (``u_pixel_pipe/u_lane_0/pixel_2[24]``), and the retry of that version of
-the stage, which looked for the net in the Tcl error, found none. In run
-17 the first attempt stopped in pin access on the scan enable of a
-curve-builder register (``u_builder/u_solver/ellipse[0].out_q1[50]``). The
-second attempt, with the wires of the five nets on that cell removed,
-passed pin access and left 400 and then 144 violations after its first
-two iterations, close to run 16's 341 and 140, before it was stopped. The
-pins named by DRT-1231 in both runs are scan pins of registers beside new
-hold buffers; whether the residue of about 140 violations lies at those
-cells was not established. The round has therefore not yet routed a
-block clean, and E1 stays open with the full reroute in use.
+the stage, which looked for the net in the Tcl error, found none. In runs
+17 and 19 the router stopped on the scan enable of the same curve-builder
+register (``u_builder/u_solver/ellipse[0].out_q1[50]``): in run 17 in
+pin access, in run 19 in its third iteration after 401 and 138
+violations. In both the stage removed the wires of the five nets on that
+register and routed again. Run 17's second attempt was stopped by memory
+with 144 violations after two iterations, while run 19's, with the
+machine to itself, went on to 135, 3 and 0 violations and routed the
+block clean. The pins named by DRT-1231 are scan pins. In run 19's
+routed ECO block, 19 hold buffers stand within 2 um of that register in
+its own row and the rows next to it; three of them (``hold12804``,
+``hold12821`` and ``hold12916``) were added by the ECO, none in the
+register's own row (read from ``5_2_route.odb`` and ``5_3_eco.odb``).
+Why the router loses the pin's access point in a later iteration was not
+established.
+
+The round closes E1 in run 19: the block signed off is the routed block
+with only the 599 nets of the repair rerouted, and its hold fell by 1.96
+ps from the repair against 6.1 ps after run 10's full reroute. It was not
+faster than a full reroute. The router still passes over every tile in
+its first two iterations (8 and 9.5 minutes in run 19), and the stopped
+first attempt cost about 22 minutes, so the round took 3,030 s against 27
+minutes for run 13's full reroute on 12 threads.
 
 Run 05's incremental attempt differed from this round in three ways. It
 extracted the parasitics inside the ECO session, which drops the router's
@@ -570,8 +598,8 @@ while the guides of the untouched nets came from a route at 25%. And it
 repaired against the wrong slow-corner reading, so it inserted 878 and then
 968 buffers over the whole block. The incremental global route of this
 round ended with no overflow and no GRT-0116, and its first iteration left
-341 (run 16) and 400 (run 17) violations against about 22,000 for a full
-reroute.
+341 (run 16), 400 (run 17) and 401 (run 19) violations against about
+22,000 for a full reroute.
 
 The final stage fills the rows with decaps and fillers of each flavour and
 writes the base block's database, DEF and netlist. The GDS merges the cell
@@ -615,8 +643,11 @@ modes and in both variants. Flat chip timing (both netlists, with the SPEF
 of each copy) reads hold inside an ASAP7 block 4 to 6 ps worse than the
 block's own timing, so 6 ps is the floor below which chip-level timing may
 see a hold miss inside the macro. The recovery swaps flavours only off the
-clock network, and a slower data path only adds hold slack, so the
-recovered block keeps the base block's worst hold.
+clock network, and a slower data path adds hold slack, so the recovered
+block keeps about the base block's worst hold. A slower transition at an
+endpoint can still raise its hold requirement a little: in run 19 the
+worst hold path, into the metadata SRAM's write data, read +12.05 ps on
+the base block and +12.00 ps on the recovered block.
 
 The repair aims above the floor by the slack that the route takes back.
 The repair reads the untouched nets from the extracted SPEF and the new
@@ -628,8 +659,13 @@ fallback, plus 2 ps for the spread between rebuilds (hold +4.3 ps against
 +3.9 ps in section 9.1). In run 17 the repair reached +14.00 ps and the
 block read +11.23 ps after the full reroute, a loss of 2.77 ps, and the
 sign-off read +11.2 ps on the base block and +11.6 ps on the recovered
-block (run 17, step 2). The loss of run 10 was the larger of the two
-measured, and the margin stays at 14 ps. The settings are given below.
+block (run 17, step 2). In run 19 the repair reached +14.01 ps and the
+block read +12.05 ps after the incremental round, a loss of 1.96 ps, and
+the sign-off read +12.05 ps on the base block and +12.00 ps on the
+recovered block, in ``func`` and ``shift``. The loss of run 10 is the
+largest of the three measured, and it belongs to the full reroute, which
+stays as the fallback, so the margin stays at 14 ps. The settings are
+given below.
 
 ===================  =======  ================================================
 Setting              Default  Meaning
@@ -640,7 +676,8 @@ Setting              Default  Meaning
 
 The hold repair must leave setup met at SS. In run 17 the 318 hold buffers
 left setup at +53.3 ps, as before the repair, and +50.7 ps after the
-route.
+route. In run 19 the 298 hold buffers left setup at +52.5 ps before and
+after the route.
 
 11. Sign-off
 ============

@@ -45,4 +45,15 @@ Run   Design                          Stage        WNS (ps)   TNS (ps)   Hold   
 17    208f103, ECO child sessions     ECO route    +50.7      0.0        +11.2     0         0     --          --
 17    3ad216c, base                   sign-off     +50.7      0.0        +11.2     0         0     89,808      11,735 cells
 17    3ad216c, recovered              sign-off     +20.0      0.0        +11.6     0         0     89,808      11,735 cells
+18    208f103, clean, beside run 17   det. route   --         --         --        --        --    --          --
+19    63b88e1, incremental ECO        ECO route    +52.5      0.0        +12.1     0         0     --          --
+19    63b88e1, release 1.1, base      sign-off     +52.5      0.0        +12.1     0         0     89,788      11,733 cells
+19    63b88e1, release 1.1, recov.    sign-off     +20.0      0.0        +12.0     0         0     89,788      11,733 cells
 ====  ==============================  ===========  =========  =========  ========  ========  ====  ==========  =================
+
+Run 18 has no record of its own: it was a clean build of 208f103 started
+beside run 17, which the kernel stopped twice in its detailed route when
+the machine's memory ran out, and it is described in run 17's record.
+The pictures ``runs/routed.png`` and ``runs/routed_spares.png`` show the
+recovered block of run 19; the records of runs 08 to 10 and 17 name the
+same files, which showed those runs' blocks when they were written.
