@@ -52,15 +52,23 @@ Earlier releases: release 1.0.1 is commit 41f08cc (tag `release-1.0.1`,
 run 13), and release 1.0 is commit 521b6e0 (tag `release-1.0`, run 11),
 which does not rebuild to a signed-off block on a clean machine: its
 committed timing models differed from a clean rebuild's by 1 to 2 ps
-(`doc/design_review.rst`, finding V1).
+(`doc/design_review.rst`, finding V1). The tags `release-1.0`,
+`release-1.0.1` and `release-1.1` name these three commits; in a copy of
+the repository that carries no tags, `git tag release-1.1 63b88e1` and the
+like restore them.
 
 Open: nothing in the sign-off or the own checks of release 1.1.
 Weaknesses that stay are listed below the table.
 
 The figures below are from run 19 (release 1.1, commit 63b88e1,
-`NUM_CORES=12`). `make ci` passed through `.ci/run` under `env -i` in a
-fresh clone of commit 64d3fe1 in 18 min 12 s; it has not yet been run on
-the commit that records release 1.1.
+`NUM_CORES=12`). `make ci` passed through `.ci/run` under `env -i` (with
+`PATH`, `PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE` passed) in a fresh clone
+of commit 85e5be4, which records release 1.1, with the default split of 5
+cores for the function checks and 10 for the flow. It took 41 min 19 s on
+the build machine of run 19, 31 minutes of it in global placement, which
+took 22 minutes there in run 19 at 12 threads; the same command took
+18 min 12 s on commit 64d3fe1 on the machine of run 17. The commit after
+85e5be4 changes only the README.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
