@@ -22,9 +22,14 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAMs have only a typical view, so they carry twice the derate.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x34 */fakeram7_128x64}]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_256x34 */fakeram7_128x64}]
+# The SRAMs have only a typical view, so their arcs carry twice the derate
+# and their setup and hold checks 10% more. The early factor of a check
+# derate scales the hold requirement, so both factors raise it.
+set srams [get_lib_cells {*/fakeram7_256x34 */fakeram7_128x64}]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late  1.10 -cell_delay $srams
+set_timing_derate -early 1.10 -cell_check $srams
+set_timing_derate -late  1.10 -cell_check $srams
 
 # ==== Boundary ====
 

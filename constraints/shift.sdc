@@ -12,9 +12,9 @@ set_clock_uncertainty -hold  8  [get_clocks core_clk]
 
 # ==== Mode ====
 
-# The tester holds scan_en high for the whole shift, which selects SI on every
-# scan flop and forces every clock gate open.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free, so that its own paths into the scan flops and the
+# clock gates' test enables are timed at the tester budgets below, for the
+# switch between shift and capture, beside the shift paths themselves.
 
 # ==== On-chip variation ====
 
@@ -23,9 +23,14 @@ set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late  1.05 -net_delay
 
-# The SRAMs have only a typical view, so they carry twice the derate.
-set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram7_256x34 */fakeram7_128x64}]
-set_timing_derate -late  1.10 -cell_delay [get_lib_cells {*/fakeram7_256x34 */fakeram7_128x64}]
+# The SRAMs have only a typical view, so their arcs carry twice the derate
+# and their setup and hold checks 10% more. The early factor of a check
+# derate scales the hold requirement, so both factors raise it.
+set srams [get_lib_cells {*/fakeram7_256x34 */fakeram7_128x64}]
+set_timing_derate -early 0.90 -cell_delay $srams
+set_timing_derate -late  1.10 -cell_delay $srams
+set_timing_derate -early 1.10 -cell_check $srams
+set_timing_derate -late  1.10 -cell_check $srams
 
 # ==== Boundary ====
 
