@@ -99,7 +99,7 @@ Ports                                           Dir   ``func``     ``shift``
 ``s_axis_tuser``, ``s_axis_tlast``
 ``m_axis_tready``                               in    400 ps       2,250 ps
 ``core_rst_n``                                  in    400 ps       2,250 ps
-``scan_en``                                     in    held low     held high
+``scan_en``                                     in    held low     2,250 ps
 ``scan_in``                                     in    ignored      2,250 ps
 ``s_axis_tready``                               out   355 ps       2,000 ps
 ``m_axis_tvalid``, ``m_axis_tdata``,            out   355 ps       2,000 ps
@@ -111,11 +111,13 @@ The block was timed with every input driven by a BUFx2_ASAP7_75t_R and
 every output loaded with 10 fF, with a setup uncertainty of 27 ps, a hold
 uncertainty of 8 ps and 5% on-chip variation. The chip must drive no
 weaker and load no heavier. Every output is driven by a flip-flop at its
-pin, and every input except ``m_axis_tready`` and ``core_rst_n`` is
-captured by a flip-flop at its pin. ``m_axis_tready`` selects the output
-register's next beat in the cycle it arrives, and ``core_rst_n`` clears the
-two handshake flip-flops at the west and east pins before it is registered,
-so both use the whole input budget with no multicycle exception.
+pin. Five inputs are used in the cycle they arrive, before any flip-flop
+captures them, and so use the whole input budget with no multicycle
+exception. ``s_axis_tvalid``, ``s_axis_tuser[1]`` and ``s_axis_tlast`` set
+the next value of ``s_axis_tready``, ``m_axis_tready`` selects the output
+register's next beat, and ``core_rst_n`` clears the two handshake
+flip-flops at the west and east pins. Every other input is captured by a
+flip-flop at its pin.
 
 The block leaves margin inside itself for chip-level timing. Hold at FF is
 at least 6 ps in both modes and both variants (+12.05 ps base and +12.00
@@ -178,11 +180,13 @@ k + 1 to k + w + 3         ``s_axis_tready`` and ``m_axis_tvalid`` are low
 k + 3 to k + w + 2         every unit is in reset and all beats in flight are discarded
 from k + 4                 ``m_axis_tuser`` and ``m_axis_tlast`` are low until the
                            first beat after reset
-from k + w + 4             ``s_axis_tready`` may be high and the block is in bypass
+from k + w + 4             ``s_axis_tready`` is high unless a cause of section 1
+                           of the Taupo-DTM Interface Description holds it low,
+                           and the block is in bypass
 =========================  ==========================================================
 
 A beat offered in the first cycle after the pulse is held off until
-``s_axis_tready`` rises, and is accepted at edge k + w + 4 at the earliest.
+``s_axis_tready`` rises, and is accepted at edge k + w + 4.
 After reset the output carries only beats accepted after the reset, and the
 block passes pixels unchanged until a configuration packet has been built
 and a frame has started with tone mapping enabled. No control output is
@@ -290,8 +294,10 @@ Chain  In               Out               Flip-flops   Out vs in
 
 In ``shift``, ``scan_en`` is held high for the whole shift. It selects the
 scan input of every flip-flop and opens every clock gate. The chains shift
-at up to 200 MHz (5 ns), with the budgets of section 2.2. In ``func``,
-``scan_en`` must be low.
+at up to 200 MHz (5 ns), with the budgets of section 2.2. ``scan_en`` is
+timed in ``shift`` at its own budget of 2,250 ps, into the scan flip-flops
+and the clock gates' test enables, which covers its switch between shift
+and capture. In ``func``, ``scan_en`` must be low.
 
 7. Views
 ========
@@ -362,8 +368,9 @@ corner. Every SRAM arc in ``taupo_dtm_ss.lib`` and ``taupo_dtm_ff.lib`` is
 therefore an estimate. This covers every arc whose path starts or ends at
 an SRAM, and the clock tree arcs where an SRAM clock pin is the earliest or
 the latest sink. The SRAMs' leakage in the block's power figures is an
-estimate at every corner for the same reason. Timing derates the SRAMs by 10% rather than 5% to cover the
-missing corners.
+estimate at every corner for the same reason. To cover the missing
+corners, timing derates the SRAMs' delay arcs by 10% rather than 5%, and
+raises their setup and hold requirements by 10%.
 
 8. Known weaknesses
 ===================

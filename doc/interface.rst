@@ -19,20 +19,25 @@ beat at any time and must hold it until it is accepted.
 
 ``s_axis_tready`` is low in the cases listed below and high otherwise.
 
-=========================================================  ==================================
-Condition                                                  Beats held off
-=========================================================  ==================================
-Reset at the pin, in the trunk or in a leaf                every beat
-The beat on the pins is the last beat of a packet          every beat in the next cycle
-A packet has ended and its build has not finished          every beat
-The builder busy                                           every beat
-The input register holds a pixel beat that cannot move     every beat
-=========================================================  ==================================
+=========================================================================  ==============================
+Condition                                                                  Beats held off
+=========================================================================  ==============================
+Reset at the pin, in the trunk or in a leaf                                every beat
+A packet's last beat accepted at edge L                                    every beat at edges L + 1 to
+                                                                           L + 4
+A packet has ended and its build has not finished                          every beat
+The builder busy                                                           every beat
+The input register holds a pixel beat and the lane advance is low          every beat
+=========================================================================  ==============================
+
+The hold-off after a last beat applies to every packet. A packet that is
+built is then held off by its build without a gap.
 
 There is no input skid buffer. The next value of ``s_axis_tready`` takes
-into account whether the lanes will advance in the next cycle, so an
-accepted pixel beat always leaves the input register one cycle later, and a
-configuration beat always does.
+into account whether the lanes will advance in the next cycle, so the input
+register never holds two beats. A configuration beat leaves it one cycle
+after it is accepted, and a pixel beat leaves it in the first cycle in which
+the lanes advance.
 
 Configuration beats are consumed by the packet decoder. Pixel beats enter
 the pipeline in the order accepted.
@@ -48,20 +53,25 @@ receiver may hold ``m_axis_tready`` low until it sees ``m_axis_tvalid``.
 
 ``m_axis_tready`` is used before it is captured, as is ``core_rst_n``
 (section 4). It selects directly whether the output register loads the next
-beat, from the pipeline or the two-entry skid buffer. The lane advance is a flip-flop set from the
-occupancy of the output register and skid buffer, counting the beat now
-leaving the pipeline and no beat leaving the port. It stops the pipeline
-before the three places can overflow and keeps the pipeline moving while the
-output is empty, whatever ``m_axis_tready`` does.
+beat, from the pipeline or the two-entry skid buffer. The lane advance is a
+flip-flop. It is high in a cycle when the output register and the skid
+buffer held at most two beats in the cycle before, counting a beat that the
+pipeline delivered in that cycle and not counting off a beat taken at the
+port. It stops the pipeline before the three places can overflow and keeps
+the pipeline moving while the output is empty, whatever ``m_axis_tready``
+does. During a long output stall the block therefore takes 19 pixel beats,
+one for each of the output register, the two skid entries, the 15 stages
+and the input register.
 
 Output beats leave in the order of the accepted pixel beats, one output beat
 for each input pixel beat, with the same start-of-frame and end-of-line
 flags.
 
-With the output never back-pressured, a pixel beat accepted at edge n leaves
-on ``m_axis`` with ``m_axis_tvalid`` high after edge n + PIPE_DEPTH + 2, where
-PIPE_DEPTH is the depth of the pixel pipe, 15, so the latency is 17 cycles. The two further cycles are the input register and the output
-register.
+With the output never back-pressured, a pixel beat accepted at edge n is on
+``m_axis`` with ``m_axis_tvalid`` high from edge n + PIPE_DEPTH + 1 and
+leaves at edge n + PIPE_DEPTH + 2, where PIPE_DEPTH is the depth of the
+pixel pipe, 15, so the latency is 17 cycles. The two further cycles are the
+input register and the output register.
 
 3. Requests on one resource
 ===========================
@@ -135,11 +145,12 @@ k + 1 to k + w + 3         ``s_axis_tready`` and ``m_axis_tvalid`` are low
 k + 3 to k + w + 2         every unit is in reset and all beats in flight are discarded
 from k + 4                 ``m_axis_tuser`` and ``m_axis_tlast`` are low until the
                            first beat after reset
-from k + w + 4             ``s_axis_tready`` may be high and the block is in bypass
+from k + w + 4             ``s_axis_tready`` is high unless a cause of section 1
+                           holds it low, and the block is in bypass
 =========================  ==========================================================
 
 A beat offered in the first cycle after the pulse is held off until
-``s_axis_tready`` rises, and is accepted at edge k + w + 4 at the earliest.
+``s_axis_tready`` rises, and is accepted at edge k + w + 4.
 After every reset, output beats come only from beats accepted after the
 reset. The start-of-frame and last flags of the output register are reset
 by the stream control leaf, so no control output is unknown after reset.

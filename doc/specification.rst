@@ -40,9 +40,12 @@ are wrong and are corrected together.
 ---------
 
 All ports are synchronous to ``core_clk``. Every output is driven by a
-flip-flop placed at its pin, and every input except ``m_axis_tready`` is
-captured in a flip-flop at its pin. The port list is given in the table
-below.
+flip-flop placed at its pin. Five inputs are used in the cycle they arrive,
+ahead of any flip-flop. ``s_axis_tvalid``, ``s_axis_tuser[1]`` and ``s_axis_tlast`` set the next
+value of ``s_axis_tready``, ``m_axis_tready`` selects the output register's
+next beat, and ``core_rst_n`` clears the two handshake flip-flops (section
+9). Every other input is used only after a flip-flop at its pin has
+captured it. The port list is given in the table below.
 
 =================================  ====  =====  =====  ===========================================================
 Port                               Dir   Width  Edge   Use
@@ -82,7 +85,8 @@ the last beat of a line. The output beat carries the same flags.
 A configuration packet is a run of beats with ``s_axis_tuser[1]`` set,
 closed by ``s_axis_tlast``. Beat k carries metadata word k in
 ``tdata[63:0]`` and the word address k in ``tdata[69:64]``. Bits 95:70 are
-ignored. Configuration beats are consumed and never appear on ``m_axis``.
+ignored, and so is ``s_axis_tuser[0]`` on a configuration beat.
+Configuration beats are consumed and never appear on ``m_axis``.
 Packets are sent during vertical blanking, ahead of the frame they apply to.
 
 A packet holds two global words and sixteen words for each window it
@@ -105,7 +109,8 @@ Word  Bits    Field
 
 The words of one window are given in the table below, with offsets from the
 window's first word. Words 2 to 15 of the packet and offsets 10 to 15 of a
-window are reserved and ignored. Geometry words of window 0 are ignored.
+window are reserved and ignored. Geometry words of window 0 are ignored,
+and so are the bits of a used word that the tables do not list.
 
 ======  ======  ==========================================================
 Offset  Bits    Field
@@ -133,7 +138,14 @@ Offset  Bits    Field
 ======  ======  ==========================================================
 
 The rotation is carried as its cosine and sine, which the host computes from
-the metadata's rotation angle. The percentiles are maxRGB values in input
+the metadata's ``rotation_angle``, the clockwise angle of the ellipse from the
+positive x axis in SMPTE ST 2094-40. Lines are counted downward, so the host
+writes c = cos and s = sin of that angle, each times 2^14 and rounded, and
+the semi-major axis then lies along (c, s) in (pixel, line) coordinates
+(section 5.1). The standard carries ``bezier_curve_anchors`` in units of
+1/1023, and the packet in units of 1/1024. The host writes each anchor as the
+metadata's value times 1024/1023, rounded and limited to 1023, so an anchor
+of 1.0 is carried 1/1024 low. The percentiles are maxRGB values in input
 codes.
 
 2.4 Packet checks
@@ -585,7 +597,8 @@ pipe leaves seven cycles of the 24-cycle bound unused.
 ============
 
 The SRAMs are the kit's fakeram macros. Their Liberty has only a typical
-view, so timing derates them by 10%. The instances are listed below.
+view, so timing derates their delay arcs by 10% and raises their setup
+and hold requirements by 10%. The instances are listed below.
 
 =====================  ================  =====  ==========  ==================================
 Group                  Macro             Count  Words x b   Use
@@ -608,7 +621,9 @@ into the old one, so the project supplies both models in ``rtl/models``.
 =====================
 
 ``core_clk`` is the only clock. The block has two modes, ``func`` at 889 ps
-and ``shift`` at 5 ns with ``scan_en`` high. Clock gates stop the lanes
+with ``scan_en`` low and ``shift`` at 5 ns. The tester holds ``scan_en``
+high while it shifts, and ``shift`` times ``scan_en`` itself at the tester
+budgets, for its switch between shift and capture. Clock gates stop the lanes
 during a stall and while the pipeline is empty, the builder when idle and
 the decoder between packets. Each gate is an integrated clock gate behind
 the wrapper ``dtm_clock_gate`` with its test enable on ``scan_en``. Every
@@ -657,11 +672,15 @@ window accumulators. Each lane holds eight two-stage multipliers of 6 x 3 to
 products), and the window weighting holds 56-bit forward-difference
 accumulators for each elliptical window and lane. The curve builder adds
 three Bernstein multipliers and the ellipse solver. ``NUM_WINDOWS`` is
-therefore 2, which keeps the throughput, and the planned size is the
-measured one: about 83,000 synthesized cells and five SRAMs (83,196 cells
-after the change of commit 25f2e55). The cells limit of 100,000 stays. The
-outline follows from the synthesized area at 56% starting utilization
-(section 14).
+therefore 2, which keeps the throughput.
+
+The planned size stays at about 50,000 standard cells, and sign-off accepts
+at most 1.5 times that (75,000). The two-window block synthesizes to
+82,980 cells and five SRAMs in the sign-off of run 19, 1.66 times the plan, so its size
+is a miss and is listed as open. Meeting the plan would need a smaller pixel
+pipe, with fewer or narrower multipliers and accumulators in each lane,
+which is a change of architecture and is not built. The outline follows from
+the synthesized area at 56% starting utilization (section 14).
 
 14. RTL freeze
 ==============
