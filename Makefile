@@ -303,6 +303,7 @@ CHECKS = $(BUILD)/checks
 
 GATE_DB = $(RESULTS)/7_recovered.odb
 include tests/gate_sim.mk
+include tests/ready_fault.mk
 include flow/views.mk
 
 # Own checks read the recovered block, which is the one delivered; the leakage

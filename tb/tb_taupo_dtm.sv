@@ -18,7 +18,9 @@ module tb_taupo_dtm;
   localparam longint RESET_PORTS  = 1;
   localparam longint RESET_HOLD   = 4;
   localparam longint RESET_SETTLE = 8;
-  localparam longint READY_QUIET  = 32;
+  localparam longint PACKET_HOLD  = 4;
+  localparam int     PIPE_DEPTH   = 15;
+  localparam int     FILL_LIMIT   = 2;
   localparam longint WATCHDOG     = 50000;
   localparam int     END_QUIET    = 64;
   localparam longint CYCLE_LIMIT  = 4000000;
@@ -150,7 +152,12 @@ module tb_taupo_dtm;
   logic          pattern_level;
   longint        stall_start;
   longint        stall_end;
-  longint        ready_low_edge;
+
+  // input register and output side as seen from the ports
+  logic          model_input;
+  logic          model_advance;
+  logic [PIPE_DEPTH:1] model_pipe;
+  int            model_fill;
 
   // output stability
   logic          held_valid;
@@ -212,7 +219,10 @@ module tb_taupo_dtm;
     pattern_level   = 1'b1;
     stall_start     = 0;
     stall_end       = 0;
-    ready_low_edge  = 0;
+    model_input     = 1'b0;
+    model_advance   = 1'b1;
+    model_pipe      = '0;
+    model_fill      = 0;
     held_valid      = 1'b0;
     held_data       = '0;
     held_user       = 1'b0;
@@ -437,17 +447,65 @@ module tb_taupo_dtm;
       stall_end = now + 1;
   endtask
 
-  // Beyond reset, a rebuild and a full skid buffer nothing may hold the input off.
+  // Outside reset and a build, s_axis_tready may be low only in the PACKET_HOLD
+  // cycles after a packet's last beat, or while the modelled input register
+  // holds a pixel beat that the lanes do not advance.
   task automatic check_ready_free();
+    string detail;
+
     if (s_axis_tready || out_segment != in_segment || switch_pending || !core_rst_n)
       return;
     if (source_state == SOURCE_RESET || build_pending)
       return;
-    if (now < release_edge + RESET_SETTLE || now < packet_end_edge + READY_QUIET)
+    if (now < release_edge + RESET_SETTLE)
       return;
-    if (now < ready_low_edge + READY_QUIET)
+    if (now > packet_end_edge && now <= packet_end_edge + PACKET_HOLD)
       return;
-    fail("s_axis_tready low with no reset, rebuild or output stall to hold the input off");
+    if (model_input && !model_advance)
+      return;
+    detail = $sformatf("packet end at edge %0d, pixel beat in the input register %b, lane advance %b",
+                       packet_end_edge, model_input, model_advance);
+    fail({"s_axis_tready low with no reset, build, packet end or output stall to hold the input off (",
+          detail, ")"});
+  endtask
+
+  // The model holds its reset state up to the last edge at which the ports
+  // show reset, because the internal registers leave reset at that edge.
+  task automatic step_ready_model();
+    logic accept_pixel;
+    logic take;
+    logic push;
+    logic taken;
+
+    if (low_until < 0 || now <= low_until) begin
+      model_input   = 1'b0;
+      model_advance = 1'b1;
+      model_pipe    = '0;
+      model_fill    = 0;
+      return;
+    end
+
+    // model in step with the ports
+    if (m_axis_tvalid != (model_fill > 0))
+      fail($sformatf("m_axis_tvalid %b with %0d beats in the modelled output register and skid buffer",
+                     m_axis_tvalid, model_fill));
+
+    // input register, pipe and output entries
+    accept_pixel = s_axis_tvalid && s_axis_tready && !s_axis_tuser[1];
+    take         = model_input && model_advance;
+    push         = model_advance && model_pipe[PIPE_DEPTH];
+    taken        = m_axis_tvalid && m_axis_tready;
+    if (s_axis_tvalid && s_axis_tready && model_input && !take)
+      fail("beat accepted while the input register holds a pixel beat");
+
+    model_fill    = model_fill + int'(push) - int'(taken);
+    model_input   = accept_pixel || (model_input && !take);
+    if (model_advance)
+      model_pipe  = {model_pipe[PIPE_DEPTH-1:1], take};
+
+    // The lanes see the fill before the port takes its beat, so that beat is
+    // added back.
+    model_advance = (model_fill + int'(taken) <= FILL_LIMIT);
   endtask
 
   // ==========================================================================
@@ -533,15 +591,13 @@ module tb_taupo_dtm;
 
     check_output();
     check_ready_free();
+    step_ready_model();
 
     if (now - last_progress > WATCHDOG)
       fail($sformatf("no transfer for %0d cycles (record %0d, beat %0d out)", WATCHDOG,
                      record_index, out_pointer));
     if (now > CYCLE_LIMIT)
       fail("cycle limit reached");
-
-    if (!m_axis_tready)
-      ready_low_edge = now;
 
     // source
     case (source_state)

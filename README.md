@@ -133,13 +133,14 @@ ImageMagick for `make picture`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: `signoff run signoff/taupo_dtm.toml --only lock,design,bench,coverage,mutants` beside the flow through global placement, spare cells and scan stitching, then the floorplan check and `signoff run --early` on the stitched database |
+| `make ci` | the test command: `signoff run signoff/taupo_dtm.toml --only lock,design,bench,coverage,mutants` and `make ready-hold-fault` beside the flow through global placement, spare cells and scan stitching, then the floorplan check and `signoff run --early` on the stitched database |
 | `make signoff` | the whole flow to both GDS files, `signoff run signoff/taupo_dtm.toml` in full for `taupo_dtm-base` and `taupo_dtm-recovered` (`-D variant=...`), the project's own checks on the recovered block and the hand-off views |
 | `make synth` | ORFS synthesis into `build/flow/results/1_synth.v` |
 | `make place` | floorplan, power grid, scan swap, global placement, spare cells, scan stitching, repair, detailed placement and reports |
 | `make cts grt route eco final recover` | clock tree, global route, detailed route, ECO, fill (the base block) and the leakage recovery swap (the recovered block), each saving a database |
 | `make views` | GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF and SDC of the recovered block, into `build/flow/views/`; the LEF abstract is also committed under `views/` |
 | `make own-checks` | floorplan, Vt mix, leakage, clock skew, IR feed points, scan shift and reset simulations, each with its planted fault where it has one |
+| `make ready-hold-fault` | the bench's packets case on a copy of the sources whose pending clear is one register late, which passes only if the input ready check refuses it (about 15 s, in `make ci`) |
 | `python3 tests/gen_cases.py` | regenerates the bench's stimulus and expected beats from the model |
 
 `build/` is a scratch folder and is not committed. Each flow stage saves a
