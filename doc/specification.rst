@@ -674,13 +674,15 @@ accumulators for each elliptical window and lane. The curve builder adds
 three Bernstein multipliers and the ellipse solver. ``NUM_WINDOWS`` is
 therefore 2, which keeps the throughput.
 
-The planned size stays at about 50,000 standard cells, and sign-off accepts
-at most 1.5 times that (75,000). The two-window block synthesizes to
-82,980 cells and five SRAMs in the sign-off of run 19, 1.66 times the plan, so its size
-is a miss and is listed as open. Meeting the plan would need a smaller pixel
-pipe, with fewer or narrower multipliers and accumulators in each lane,
-which is a change of architecture and is not built. The outline follows from
-the synthesized area at 56% starting utilization (section 14).
+The planned size stays at about 50,000 standard cells, and sign-off
+accepts at most 1.5 times that (75,000), counting every cell but buffers
+and ties. The two-window block synthesizes to 82,980 cells and five SRAMs,
+of which 77,617 count (run 20), 1.55 times the plan, so its size is a miss
+and is listed as open. Meeting the bar would need about 2,600 fewer cells,
+from a smaller pixel pipe with fewer or narrower multipliers and
+accumulators in each lane, or from another synthesis of the same RTL.
+Neither is built. The outline follows from the synthesized area at 56%
+starting utilization (section 14).
 
 14. RTL freeze
 ==============
