@@ -120,12 +120,11 @@ flip-flops at the west and east pins. Every other input is captured by a
 flip-flop at its pin.
 
 The block leaves margin inside itself for chip-level timing. Hold at FF is
-at least 6 ps in both modes and both variants (+12.05 ps base and +12.00
-ps recovered in run 19, release 1.1), which covers the 4 to 6 ps by which
-flat timing of a chip reads hold inside an ASAP7 block worse than the
-block alone. Setup at SS is +52.5 ps on the base block and +20.0 ps on the
-delivered, recovered block in run 19, since the leakage recovery stops at
-20 ps. The chip's own paths to
+at least 6 ps in both modes and both variants (+9.19 ps base and +9.14 ps
+recovered in run 20), which covers the 4 to 6 ps by which flat timing of a
+chip reads hold inside an ASAP7 block worse than the block alone. Setup at
+SS is +27.8 ps on the base block and +20.0 ps on the delivered, recovered
+block in run 20, since the leakage recovery stops at 20 ps. The chip's own paths to
 and from the ports are covered by the budgets above and by no part of
 these margins.
 
@@ -142,23 +141,23 @@ from the block's mean register clock arrival, so the chip's clock skew
 between that arrival and its own registers at the ports comes out of them.
 The clock tree arcs of the timing models (section 7) give the block's
 insertion delay at each corner. The insertion delay of the routed, recovered
-block in run 19 (release 1.1), from the clock pin to the register clock pins with the 5%
+block in run 20, from the clock pin to the register clock pins with the 5%
 late derate, as ``flow/scripts/clock_report.tcl`` reads it from the
 extracted block one corner a session, is given below for the chip's tree.
 
 ======  ==================  ==================  ==============
 Corner  Mean (ps)           Range (ps)          Spread (ps)
 ======  ==================  ==================  ==============
-SS      348.3               326.4 to 376.6      50.2
-TT      266.1               245.0 to 289.1      44.2
-FF      219.7               199.4 to 240.1      40.7
+SS      353.2               327.1 to 382.9      55.8
+TT      271.1               245.9 to 293.0      47.0
+FF      224.5               200.3 to 245.2      44.9
 ======  ==================  ==================  ==============
 
 The spread is within the 60 ps of the physical plan at every corner. The
-latest registers are the ramp gate's, 28 ps after the mean at SS, and the
-earliest are window-geometry registers of the pixel pipe (``outer``
-and ``step_y``), 22 ps before it. The five SRAM clock pins lie 10.8 to 16.3 ps after the registers'
-mean arrival at SS.
+latest registers are the ramp gate's, 30 ps after the mean at SS, and the
+earliest are output registers of the builder's ellipse solver (``out_c``
+and ``out_row``), 26 ps before it. The five SRAM clock pins lie 6.6 to
+15.3 ps after the registers' mean arrival at SS.
 
 3.2 Reset
 ---------
@@ -236,7 +235,7 @@ Feed points                    112 on VDD, 116 on VSS
 SRAM power in the analysis     1.5 mW in each fakeram7_256x34, 1.0 mW in the
                                fakeram7_128x64
 Static IR drop in the block    at most 2% of the supply on each net (budget);
-                               1.64% (11.5 mV) in run 19
+                               1.64% (11.5 mV) in run 20
 =============================  ====================================================
 
 5. Routing layers and blockages
@@ -381,13 +380,17 @@ The weaknesses known at delivery are listed below.
 - The clock tree is balanced on placement estimates. Between the estimate
   and the routed block the lane gate's branch moves about 25 ps earlier
   against the ramp gate's (run 09's databases); the routed spread was
-  within 40 ps up to release 1.0.1 and is 50.2 ps at SS in run 19, against
-  the plan's 60 ps.
+  within 40 ps up to release 1.0.1, 50.2 ps at SS in run 19 and 55.8 ps in
+  run 20, against the plan's 60 ps.
 - An ECO that must add cells keeps the wires of every untouched net, but
-  its route is no quicker than a full reroute: the router passes over
-  every tile in its first iterations. In run 19 the incremental round
-  stopped once on a scan enable pin without an access point (DRT-1231),
-  removed the wires of that register's nets and routed clean in its
-  second attempt, 3,030 s in all; why the router loses that pin's access
-  point was not established, and the full reroute stays as the fallback
-  (Taupo-DTM Physical Implementation, section 10).
+  the router passes over every tile in its first iterations, so the
+  round saves little against a full reroute. In run 19 the incremental
+  round stopped once on a scan enable pin without an access point
+  (DRT-1231), removed the wires of that register's nets and routed clean
+  in its second attempt, 3,030 s in all. In run 20 it routed clean in its
+  first attempt in 771 s, against 1,286 s for the block's detailed route.
+  Why the router lost that pin's access point in run 19 was not
+  established, and the full reroute stays as the fallback (Taupo-DTM
+  Physical Implementation, section 10).
+- The block's size is over the sign-off bar: 77,617 cells, buffers and
+  ties aside, against at most 75,000 (specification, section 13.1).

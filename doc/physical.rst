@@ -493,7 +493,8 @@ machines of the same kind, gave the same slack up to global route (setup
 1,851, 29, 3, 3 and 0 violations in run 17 against 22,138, 2,771, 1,971,
 31, 4, 4 and 0 in run 19. Whether their global-routed databases were
 bit-identical was not compared, since run 17's build folder was lost with
-its machine.
+its machine. Run 20 changed the constraints, so its placement and routes
+differ from global placement on and are no repeat.
 
 10. ECO and final views
 =======================
@@ -581,6 +582,13 @@ register's own row (read from ``5_2_route.odb`` and ``5_3_eco.odb``).
 Why the router loses the pin's access point in a later iteration was not
 established.
 
+In run 20, with the SRAM checks derated, the routed block read +1.18 ps
+of hold at FF. The repair added 188 cells and removed the wires of 375
+nets, and the round routed clean in its first attempt (244, 149, 145 and
+0 violations) in 771 s, against
+21 min 26 s for the block's full detailed route on the same 12 threads.
+Hold after the route was +9.19 ps.
+
 The round closes E1 in run 19: the block signed off is the routed block
 with only the 599 nets of the repair rerouted, and its hold fell by 1.96
 ps from the repair against 6.1 ps after run 10's full reroute. It was not
@@ -645,9 +653,9 @@ block's own timing, so 6 ps is the floor below which chip-level timing may
 see a hold miss inside the macro. The recovery swaps flavours only off the
 clock network, and a slower data path adds hold slack, so the recovered
 block keeps about the base block's worst hold. A slower transition at an
-endpoint can still raise its hold requirement a little: in run 19 the
-worst hold path, into the metadata SRAM's write data, read +12.05 ps on
-the base block and +12.00 ps on the recovered block.
+endpoint can still raise its hold requirement a little: in run 20 the
+worst hold path, into the metadata SRAM's write data, read +9.19 ps on
+the base block and +9.14 ps on the recovered block.
 
 The repair aims above the floor by the slack that the route takes back.
 The repair reads the untouched nets from the extracted SPEF and the new
@@ -662,9 +670,13 @@ sign-off read +11.2 ps on the base block and +11.6 ps on the recovered
 block (run 17, step 2). In run 19 the repair reached +14.01 ps and the
 block read +12.05 ps after the incremental round, a loss of 1.96 ps, and
 the sign-off read +12.05 ps on the base block and +12.00 ps on the
-recovered block, in ``func`` and ``shift``. The loss of run 10 is the
-largest of the three measured, and it belongs to the full reroute, which
-stays as the fallback, so the margin stays at 14 ps. The settings are
+recovered block, in ``func`` and ``shift``. In run 20, with the SRAMs'
+hold requirement raised by 10%, the repair reached +14.00 ps and the block
+read +9.19 ps after the incremental round, a loss of 4.81 ps, and the
+sign-off read +9.19 ps on the base block and +9.14 ps on the recovered
+block. The loss of run 10 is the largest of the four measured, and it
+belongs to the full reroute, which stays as the fallback, so the margin
+stays at 14 ps. The settings are
 given below.
 
 ===================  =======  ================================================
@@ -677,7 +689,7 @@ Setting              Default  Meaning
 The hold repair must leave setup met at SS. In run 17 the 318 hold buffers
 left setup at +53.3 ps, as before the repair, and +50.7 ps after the
 route. In run 19 the 298 hold buffers left setup at +52.5 ps before and
-after the route.
+after the route, and in run 20 the 188 hold buffers left it at +27.8 ps.
 
 11. Sign-off
 ============

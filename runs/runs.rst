@@ -49,11 +49,18 @@ Run   Design                          Stage        WNS (ps)   TNS (ps)   Hold   
 19    63b88e1, incremental ECO        ECO route    +52.5      0.0        +12.1     0         0     --          --
 19    63b88e1, release 1.1, base      sign-off     +52.5      0.0        +12.1     0         0     89,788      11,733 cells
 19    63b88e1, release 1.1, recov.    sign-off     +20.0      0.0        +12.0     0         0     89,788      11,733 cells
+20    151eb26, global route           global rt.   +6.8       0.0        +2.3      0         --    --          --
+20    151eb26, incremental ECO        ECO route    +27.8      0.0        +9.2      0         0     --          --
+20    0a3d205, SRAM checks, base      sign-off     +27.8      0.0        +9.2      0         0     89,446      11,709 cells
+20    0a3d205, SRAM checks, recov.    sign-off     +20.0      0.0        +9.1      0         0     89,446      11,709 cells
 ====  ==============================  ===========  =========  =========  ========  ========  ====  ==========  =================
 
 Run 18 has no record of its own: it was a clean build of 208f103 started
 beside run 17, which the kernel stopped twice in its detailed route when
 the machine's memory ran out, and it is described in run 17's record.
-The pictures ``runs/routed.png`` and ``runs/routed_spares.png`` show the
-recovered block of run 19; the records of runs 08 to 10 and 17 name the
-same files, which showed those runs' blocks when they were written.
+Run 20 is the first with the SRAMs' setup and hold checks derated and
+``scan_en`` timed in ``shift``. Its sign-off ends open on the size bar
+alone (``runs/20_signoff_constraints.rst``). The pictures
+``runs/routed.png`` and ``runs/routed_spares.png`` show the recovered block
+of run 20; the records of runs 08 to 10, 17 and 19 name the same files,
+which showed those runs' blocks when they were written.
