@@ -124,4 +124,5 @@ Scan chains                          8 shift, 1,068 or 1,069 flops each
 ``runs/20_excerpts.txt`` holds excerpts of the recovered block's sign-off
 reports, written by ``flow/scripts/excerpts.py``. ``runs/routed.png`` and
 ``runs/routed_spares.png`` now show this run's recovered block (``make
-picture``).
+picture``, scaled to 1,200 pixels wide and 256 colours for the
+repository).

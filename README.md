@@ -12,7 +12,7 @@ clocked by `core_clk` at 1.125 GHz (889 ps), with five SRAMs
 
 ![Routed block](runs/routed.png)
 
-The routed block above is the recovered block of release 1.1 (run 19):
+The routed block above is the recovered block of run 20:
 lane 0 and its two curve SRAMs in the north half, lane 1 in the south
 half, the metadata SRAM in the north-west, pixels entering on the west
 edge and leaving on the east. `runs/routed_spares.png` is the same block
@@ -20,89 +20,104 @@ with its 61 spare cell clusters marked.
 
 ## Status
 
-**Release 1.1 is commit 63b88e1** (tag `release-1.1`). `make signoff
-SIGNOFF_ARGS=--record` ran once in a fresh clone of that commit, with
-`build/` linked to a new, empty folder and the default settings
-(`NUM_CORES=12`, run 19, about 3 h 43 min), and ended with exit 0:
-`SIGNOFF PASS taupo_dtm-base` (29 checks passed, the `frozen` table
-against the routed block before the ECO among them),
-`SIGNOFF PASS taupo_dtm-recovered` (30 passed, the committed LEF abstract
-held to the one just built among them), all ten own checks passed with
-their planted faults refused, and `signoff/pending` is empty.
-`signoff run signoff/taupo_dtm.toml --release` then gave `SIGNOFF PASS` for
-both variants (30 and 31 checks passed), with nothing open and the record
-check holding run 19's figures to release 1.0.1's committed ones, 17 of 17
-within bounds (`runs/19_release_1_1.rst`).
+**The block is not signed off.** Its size is over the sign-off bar, and
+that miss stands in `signoff/pending`. Every other check and every own
+check passes.
 
-Against release 1.0.1, release 1.1 adds 61 spare cell clusters (1,403
-cells, 164.5 um2, 1.5% of the cell area) placed after global placement
-and stitched into the scan chains, an ECO stage that repairs the routed
-block and reroutes only the nets whose pins changed, each detailed route in
-a session of its own, hold at FF repaired to 14 ps whenever the routed
-block is under 6 ps, and a LEF abstract obstructed over the whole die. In
-run 19 the ECO added 298 hold buffers to a routed block at +1.0 ps hold;
-the first incremental attempt stopped on a pin without an access point
-(DRT-1231), the stage removed the wires of that register's five nets, and
-the second attempt routed clean, so no full reroute ran and hold ended at
-+12.05 ps against the 14.01 ps of the repair (`doc/physical.rst`,
-section 10). The RTL, outline, pins, clock tree method and recovery are
-those of release 1.0.
+The latest build is run 20 (`runs/20_signoff_constraints.rst`). `make
+signoff SIGNOFF_ARGS=--record` ran once in a fresh clone of commit
+151eb26, with `build/` linked to a new, empty folder and the default
+settings (`NUM_CORES=12`, 1 h 41 min). During detailed routing the clone
+was moved on to commit 0a3d205, which changes the testbench, its fault
+target, CI and documents and no input of a flow stage, so the sign-off
+steps ran with that testbench. It ended with exit 0:
 
-Earlier releases: release 1.0.1 is commit 41f08cc (tag `release-1.0.1`,
-run 13), and release 1.0 is commit 521b6e0 (tag `release-1.0`, run 11),
-which does not rebuild to a signed-off block on a clean machine: its
-committed timing models differed from a clean rebuild's by 1 to 2 ps
-(`doc/design_review.rst`, finding V1). The tags `release-1.0`,
-`release-1.0.1` and `release-1.1` name these three commits; in a copy of
-the repository that carries no tags, `git tag release-1.1 63b88e1` and the
-like restore them.
+- `SIGNOFF OPEN taupo_dtm-base`: 28 checks passed, `size` open.
+- `SIGNOFF OPEN taupo_dtm-recovered`: 29 checks passed, `size` open, the
+  committed LEF abstract held to the one just built among the passes.
+- All ten own checks passed, with their planted faults refused.
 
-Open: nothing in the sign-off or the own checks of release 1.1.
-Weaknesses that stay are listed below the table.
+The open item is the block's size. The sign-off check counts 77,617
+cells, buffers and ties aside (82,980 synthesized), against at most
+75,000, which is 1.5 times the 50,000 cells that the statement of work
+estimates. Meeting it would need about 2,600 fewer cells, from a smaller
+pixel pipe or another synthesis of the same RTL, and neither was built
+(specification, section 13.1). `signoff run --release` was not run, since
+an open item fails it.
 
-The figures below are from run 19 (release 1.1, commit 63b88e1,
-`NUM_CORES=12`). `make ci` passed through `.ci/run` under `env -i` (with
-`PATH`, `PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE` passed) in a fresh clone
-of commit 85e5be4, which records release 1.1, with the default split of 5
-cores for the function checks and 10 for the flow. It took 41 min 19 s on
-the build machine of run 19, 31 minutes of it in global placement, which
-took 22 minutes there in run 19 at 12 threads; the same command took
-18 min 12 s on commit 64d3fe1 on the machine of run 17. The commit after
-85e5be4 changes only the README.
+Against release 1.1, run 20 is timed with stricter constraints. The SRAMs'
+setup and hold checks carry a 10% derate beside the 10% on their delay
+arcs, so the metadata SRAM's hold requirement is 55 ps where it was 50,
+and `scan_en` is no longer held by case analysis in `shift`, so sign-off
+times its paths into the 8,548 scan enables and the 14 clock gates' test
+enables at the tester budget (worst setup +1,253 ps at SS). The testbench's
+input ready check now holds `s_axis_tready` to the causes of the interface
+description, and `make ready-hold-fault` shows it refusing a hold-off one
+cycle too long. The RTL, outline, pins, clock tree method, spare cells,
+ECO stage and recovery are those of release 1.1.
+
+Releases: release 1.1 is commit 63b88e1 (tag `release-1.1`, run 19),
+release 1.0.1 is commit 41f08cc (tag `release-1.0.1`, run 13), and
+release 1.0 is commit 521b6e0 (tag `release-1.0`, run 11). Each ended in
+`SIGNOFF PASS`, but under a cells limit of 100,000, with the SRAM derate
+on delay arcs only and with `scan_en` held in both modes, so none of them
+meets the present limits and constraints. Release 1.0 also does not
+rebuild to a signed-off block on a clean machine: its committed timing
+models differed from a clean rebuild's by 1 to 2 ps
+(`doc/design_review.rst`, finding V1). In a copy of the repository that
+carries no tags, `git tag release-1.1 63b88e1` and the like restore them.
+
+`make ci` passed through `.ci/run` under `env -i` (with `PATH`,
+`PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE` passed) in a fresh clone of commit
+1017ed2, with the default split of 5 cores for the function checks and 10
+for the flow, in 14 min 11 s on the build machine of run 20. It now also
+runs `make ready-hold-fault`. The commits after 1017ed2 change only the
+documents, the run records, the pictures, `runs/signoff.csv` and this
+README.
+
+The figures below are from run 20 (commits 151eb26 and 0a3d205,
+`NUM_CORES=12`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Clock, setup at SS, func | 889 ps, WNS >= 0 | +20.0 ps recovered, +52.5 ps base, TNS 0 | run 19, sign-off |
-| Setup at FF, and in shift mode | WNS >= 0 | met (+226 ps at FF; shift +2,324 ps at SS) | run 19, sign-off |
-| Hold at FF, func and shift | >= 0, and 6 ps left for chip-level timing | +12.05 ps base, +12.00 ps recovered | run 19, sign-off |
-| Clock-pin slew at TT | <= 60 ps | 46.7 ps worst | run 19, sign-off |
-| Port registers against the mean arrival | within 5% of the period or 30 ps | 20.1 ps | run 19, sign-off |
-| Clock net transitions, every pin | 90 ps at SS, 60 ps at TT (physical plan) | 55.6 ps, 46.7 ps | run 19, `clock_report.tcl` |
-| Clock skew at the registers | 60 ps (physical plan) | 50.2 ps SS, 44.2 ps TT, 40.7 ps FF | run 19, `clock_report.tcl` |
-| Routing | no DRC, LVS or router marker | DRC, LVS and routing pass | run 19, sign-off |
-| Static IR drop | <= 2% per rail | 1.64% (11.5 mV), fed at the M8 crossings | run 19, sign-off |
-| Power, workload at 889 ps | reported | 44.3 mW recovered, 45.4 mW base, at TT | run 19, sign-off |
-| Leakage at TT, standard cells | reported | 0.2025 mW base, 0.0321 mW recovered (84.2% less) | run 19, `leakage.tcl` |
-| Leakage at TT, SRAMs | reported | 0.6445 mW (typical view, estimate) | run 19, `leakage.tcl` |
-| Vt mix, recovered | SLVT <= 28%, RVT >= 30% | SLVT 1.2%, RVT 83.5% | run 19, `vt_mix.tcl` |
-| Spare cells | about 1.5% of the cell area, in the chains | 61 clusters, 1,403 cells, 164.5 um2 (1.5%), 122 spare flops in the chains | run 19, `check_floorplan.py` |
-| Scan | 8 chains, shift through each | all 8 shift (1,068 or 1,069 flops) | run 19, `make scan-shift` |
+| Clock, setup at SS, func | 889 ps, WNS >= 0 | +20.0 ps recovered, +27.8 ps base, TNS 0 | run 20, sign-off |
+| Setup at FF, and in shift mode | WNS >= 0 | met (+236 ps at FF; shift +1,253 ps at SS, worst path from `scan_en`) | run 20, sign-off |
+| Hold at FF, func and shift | >= 0, and 6 ps left for chip-level timing | +9.19 ps base, +9.14 ps recovered | run 20, sign-off |
+| Hold from `scan_en`, shift, FF | >= 0 | +28.5 ps | run 20, OpenSTA on sign-off's parasitics |
+| Clock-pin slew at TT | <= 60 ps at the registers' clock pins | 39.1 ps worst | run 20, sign-off |
+| Port registers against the mean arrival | within 5% of the period or 30 ps | 29.2 ps | run 20, sign-off |
+| Clock net transitions, every pin | 90 ps at SS, 60 ps at TT (physical plan) | 58.5 ps, 55.1 ps | run 20, `clock_report.tcl` |
+| Clock skew at the registers | 60 ps (physical plan) | 55.8 ps SS, 47.0 ps TT, 44.9 ps FF | run 20, `clock_report.tcl` |
+| Routing | no DRC, LVS or router marker | DRC, LVS and routing pass | run 20, sign-off |
+| Static IR drop | <= 2% per rail | 1.64% (11.5 mV), fed at the M8 crossings | run 20, sign-off |
+| Power, workload at 889 ps | reported | 44.3 mW recovered, 45.4 mW base, at TT | run 20, sign-off |
+| Leakage at TT, standard cells | reported | 0.2026 mW base, 0.0332 mW recovered (83.6% less) | run 20, `leakage.tcl` |
+| Leakage at TT, SRAMs | reported | 0.6445 mW (typical view, estimate) | run 20, `leakage.tcl` |
+| Vt mix, recovered | SLVT <= 28%, RVT >= 30% | SLVT 1.3%, RVT 83.0% | run 20, `vt_mix.tcl` |
+| Spare cells | about 1.5% of the cell area, in the chains | 61 clusters, 1,403 cells, 164.5 um2 (1.5%), 122 spare flops in the chains | run 20, `check_floorplan.py` |
+| Scan | 8 chains, shift through each | all 8 shift (1,068 or 1,069 flops) | run 20, `make scan-shift` |
 | Throughput | 2 pixels per cycle | 2.0 | bench `test=workload` |
 | Latency | <= 24 cycles | 17 cycles | bench `test=workload` |
 | Table rebuild | <= 20,000 cycles | 9,232 (13,993 worst-case builder count) | bench `test=workload` |
 | Coverage | 90% of lines and branches | 98.9% lines, 98.1% branches | sign-off coverage, in CI |
-| Outline | about 1.6:1, 56% starting utilization, die <= 24,923 um2 | 198.936 x 125.280 um die (24,922.7 um2), 194.616 x 120.960 um core | run 19, floorplan |
-| Size | about 83,000 synthesized cells, at most 100,000 | 82,980 synthesized, 89,788 placed and routed without fill | run 19, sign-off |
+| Outline | about 1.6:1, 56% starting utilization, die <= 24,923 um2 | 198.936 x 125.280 um die (24,922.7 um2), 194.616 x 120.960 um core | run 20, floorplan |
+| Size | about 50,000 cells, at most 75,000 counted at sign-off (buffers and ties aside) | **miss**: 77,617 counted, 82,980 synthesized, 89,446 placed and routed without fill | run 20, sign-off |
 
-Known weaknesses: the incremental ECO round keeps untouched wires but is
-no quicker than a full reroute (3,030 s in run 19, with one attempt lost
-to a pin without an access point whose cause was not established), and
-the full reroute stays as its fallback. The gate-level simulations have
-no delays. The SRAMs' leakage and every SRAM arc at SS and FF rest on
-their typical-only view. The clock tree is balanced on placement
-estimates, and between the estimate and the routed block single branches
-move by up to about 25 ps against each other (run 09's databases); the
-routed skew at SS is 50.2 ps in run 19 against 40.7 ps in run 13.
+Known weaknesses: the size miss above. The incremental ECO round keeps
+untouched wires but saves little against a full reroute (771 s in run 20
+against 1,286 s for the block's detailed route, 3,030 s in run 19 with one
+attempt lost to a pin without an access point whose cause was not
+established), and the full reroute stays as its fallback. The gate-level
+simulations have no delays. The SRAMs' leakage and every SRAM arc and
+check at SS and FF rest on their typical-only view. The clock tree is
+balanced on placement estimates, and between the estimate and the routed
+block single branches move by up to about 25 ps against each other (run
+09's databases); the routed skew at SS is 55.8 ps in run 20 against the
+plan's 60 ps, and the port registers lie 29.2 ps from the mean arrival
+against a bar of 30 ps. The testbench's input ready check excuses every
+low `s_axis_tready` from a built packet's last beat to the next accepted
+pixel beat, since the ports do not show when a build ends
+(`doc/verification.rst`, section 1).
 
 ## RTL freeze
 
