@@ -457,8 +457,14 @@ The worst case is three windows with 15 anchors each (N_w = 16), which
 takes 638 x 3 - 305 + 258 x 48 = 13,993 cycles. The bound of 20,000 cycles
 from the packet's last beat leaves 6,007 cycles for the decoder's closing
 cycles, the drain of the pipeline before the first table write and the wait
-for an empty pipeline before the commit, each of which is a few tens of
-cycles when the output is not back-pressured.
+for an empty pipeline before the commit. With no pixel beat in flight at the
+packet's last beat, accepted at edge L, the builder starts at edge L + 3,
+ends B cycles later, and the next beat can be accepted at edge L + 5 + B,
+where B is the count above. With ``NUM_WINDOWS = 2`` the worst case is two
+windows with 15 anchors each, B = 638 x 2 - 305 + 258 x 32 = 9,227 cycles,
+and the start of frame is accepted 9,232 cycles after the packet's last
+beat. With beats in flight, the drain and the wait add a few tens of cycles
+when the output is not back-pressured.
 
 8. Operation
 ============

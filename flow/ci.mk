@@ -44,6 +44,7 @@ ci-function:
 	OMP_NUM_THREADS=$(CI_FUNCTION_CORES) \
 	  $(CI_SIGNOFF) -j $(CI_FUNCTION_CORES) --only lock,design,bench,coverage,mutants --out $(CI_BUILD)/signoff/function
 	$(MAKE) --no-print-directory ready-hold-fault BUILD=$(CI_BUILD)/ready READY_FAULT_CORES=$(CI_FUNCTION_CORES)
+	$(MAKE) --no-print-directory build-hold-fault BUILD=$(CI_BUILD)/ready READY_FAULT_CORES=$(CI_FUNCTION_CORES)
 
 # ==== Flow ====
 

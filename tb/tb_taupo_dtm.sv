@@ -175,6 +175,12 @@ module tb_taupo_dtm;
   int            qualified_beats;
   longint        packet_end_edge;
   logic          build_pending;
+  logic          build_watch;
+  logic          build_exact;
+  int            build_expect;
+  int            build_timed;
+  int            build_untimed;
+  int            build_cut;
   int            rebuild_cycles;
   int            rebuild_marks;
   longint        measure_first;
@@ -233,6 +239,12 @@ module tb_taupo_dtm;
     qualified_beats = 0;
     packet_end_edge = 0;
     build_pending   = 1'b0;
+    build_watch     = 1'b0;
+    build_exact     = 1'b0;
+    build_expect    = 0;
+    build_timed     = 0;
+    build_untimed   = 0;
+    build_cut       = 0;
     rebuild_cycles  = 0;
     rebuild_marks   = 0;
     measure_first   = -1;
@@ -283,6 +295,7 @@ module tb_taupo_dtm;
     reset_base     = record.count;
     reset_complete = record.complete;
     build_pending  = 1'b0;
+    cut_build();
     reset_left     = int'(record.delay);
     source_state   = SOURCE_RESET;
   endtask
@@ -428,8 +441,15 @@ module tb_taupo_dtm;
       build_pending            = 1'b0;
     end else if (record.last) begin
       packet_end_edge = now;
-      if (record.build)
+      if (record.build) begin
+        if (record.count == 0)
+          fail($sformatf("built packet of record %0d has no expected hold-off", record_index));
         build_pending = 1'b1;
+        build_watch   = 1'b1;
+        build_expect  = int'(record.count);
+        // the model has taken this edge: nothing accepted is left in flight
+        build_exact   = !model_input && model_pipe == '0 && model_fill == 0;
+      end
     end
 
     if (record.mark) begin
@@ -467,6 +487,35 @@ module tb_taupo_dtm;
                        packet_end_edge, model_input, model_advance);
     fail({"s_axis_tready low with no reset, build, packet end or output stall to hold the input off (",
           detail, ")"});
+  endtask
+
+  // A reset ends the build it falls into, and its hold-off is not timed.
+  task automatic cut_build();
+    if (build_watch)
+      build_cut = build_cut + 1;
+    build_watch = 1'b0;
+  endtask
+
+  // A built packet whose last beat is accepted at edge L with no pixel beat
+  // in flight holds every beat off up to edge L + H - 1 and no further, where
+  // H is given by the generator from the cycle count of section 7.2 of the
+  // specification. With beats in flight the builder also waits for the pipe,
+  // by an amount the ports do not give, and the hold-off is not timed.
+  task automatic check_build_hold();
+    int hold;
+
+    if (!build_watch || !s_axis_tready || now <= packet_end_edge)
+      return;
+    build_watch = 1'b0;
+    if (!build_exact) begin
+      build_untimed = build_untimed + 1;
+      return;
+    end
+    build_timed = build_timed + 1;
+    hold        = int'(now - packet_end_edge);
+    if (hold != build_expect)
+      fail($sformatf("s_axis_tready high %0d cycles after a built packet's last beat with no pixel beat in flight, not %0d",
+                     hold, build_expect));
   endtask
 
   // The model holds its reset state up to the last edge at which the ports
@@ -558,8 +607,9 @@ module tb_taupo_dtm;
         fail($sformatf("the sustained frame took %0d cycles for %0d beats",
                        measure_last - measure_first + 1, measure_beats));
     end
-    $display("test=%s: %0d records, %0d beats out, %0d segments, %0d cycles, latency %0d",
-             test, record_index + 1, out_pointer, out_segment, now, latency_max);
+    $display("test=%s: %0d records, %0d beats out, %0d segments, %0d cycles, latency %0d, build hold-offs %0d timed, %0d with beats in flight and %0d cut by a reset",
+             test, record_index + 1, out_pointer, out_segment, now, latency_max,
+             build_timed, build_untimed, build_cut);
     if (!failed)
       $display("BENCH PASS");
     $finish;
@@ -589,8 +639,12 @@ module tb_taupo_dtm;
       reset_sampled = 1'b0;
     end
 
+    if (!core_rst_n)
+      cut_build();
+
     check_output();
     check_ready_free();
+    check_build_hold();
     step_ready_model();
 
     if (now - last_progress > WATCHDOG)

@@ -20,7 +20,8 @@ localparam logic [1:0] READY_AFTER_VALID = 2'd2;
 
 // Stimulus record fields
 typedef struct packed {
-  logic [31:0] count;      // reset: first expected index of the new segment; end: expected total
+  logic [31:0] count;      // reset: first expected index of the new segment; end: expected total;
+                           // built packet's last beat: cycles until s_axis_tready is high again
   logic [15:0] length;     // stall length
   logic [15:0] delay;      // stall delay after acceptance; reset: width
   logic [15:0] gap;        // idle cycles before the record acts

@@ -42,7 +42,7 @@ FIELDS = {            # name: (low bit, width)
     "gap":      (112, 16),
     "delay":    (128, 16),
     "length":   (144, 16),
-    "count":    (160, 32),
+    "count":    (160, 32),   # reset and end: beat index; built packet's last beat: hold-off
 }
 
 EXPECT_FIELDS = {
@@ -57,6 +57,13 @@ EXPECT_FIELDS = {
 STIM_DEPTH    = 1 << 16
 EXPECT_DEPTH  = 1 << 16
 PATTERN_DEPTH = 1 << 12
+
+# A built packet's last beat accepted at edge L, with no pixel beat in
+# flight, holds off every beat at edges L + 1 to L + BUILD_HOLD - 1 + B, where
+# B is the cycle count of build_cycles: the builder's busy rises at edge L + 3
+# and falls at edge L + 3 + B, and s_axis_tready, registered behind it, is
+# high from edge L + 4 + B.
+BUILD_HOLD = 5
 
 RESET_WIDTHS  = (1, 2, 3, 4)
 RESET_INITIAL = 16
@@ -228,6 +235,7 @@ class Run:
         self.ready = READY_ALWAYS
         self.segment = 0
         self.block = None
+        self.open_packet = []
         self.reset(RESET_INITIAL)
 
     # Stream records
@@ -237,13 +245,25 @@ class Run:
                                  complete=int(complete), count=len(self.expected)))
         self.segment += 1
         self.block = model.Block()
+        self.open_packet = []
 
     def beat(self, beat, gap=0, stall=None, release=False, mark=False, measure=False):
         builds = self.block.builds
         output = self.block.push(beat)
+        built = self.block.builds != builds
+        # The beats of the packet in progress, as the block sees it: a pixel
+        # beat ends a packet, a configuration beat with its last flag closes it.
+        if beat.config:
+            self.open_packet.append(beat)
+        else:
+            self.open_packet = []
         record = dict(kind=KIND_BEAT, data=beat.data, user=beat.sof | (beat.config << 1),
-                      last=beat.last, build=int(self.block.builds != builds), ready=self.ready,
+                      last=beat.last, build=int(built), ready=self.ready,
                       gap=gap, release=int(release), mark=int(mark))
+        if built:
+            record.update(count=BUILD_HOLD + build_cycles(self.open_packet))
+        if beat.config and beat.last:
+            self.open_packet = []
         if stall is not None:
             record.update(delay=stall[0], length=stall[1])
         self.records.append(record)

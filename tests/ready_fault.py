@@ -11,11 +11,19 @@ import sys
 
 # ==== Faults ====
 
+# Each fault names the file it is planted in and its edits.
 # pending: the closing pulse reaches the pending clear one cycle late, so a
 # dropped packet holds the input off for a fifth cycle.
 # stuck: the stall term is held for one cycle after the lanes advance again.
+# iteration: the ellipse solver ends a multiply pass one digit late. The
+# extra digit is zero, so every result is the same, but each elliptical
+# window's terms take one cycle more for each multiply pass and the build
+# holds the input off for longer.
+STREAM = "dtm_stream_control.v"
+SOLVER = "dtm_ellipse_solver.v"
+
 FAULTS = {
-    "pending": [
+    "pending": (STREAM, [
         ("  reg  pending;\n",
          "  reg  pending;\n"
          "  reg  packet_closed_late;\n"),
@@ -27,8 +35,8 @@ FAULTS = {
          "  end\n"
          "\n"
          "  // A pixel beat in the input register next cycle"),
-    ],
-    "stuck": [
+    ]),
+    "stuck": (STREAM, [
         ("  wire input_stuck;\n",
          "  wire input_stuck;\n"
          "  wire input_stuck_now;\n"
@@ -43,7 +51,11 @@ FAULTS = {
          "  end\n"
          "\n"
          "  assign input_stuck = input_stuck_now | input_stuck_last;\n"),
-    ],
+    ]),
+    "iteration": (SOLVER, [
+        ("  assign last_iteration = (phase == PHASE_RUN) & (iterations_left == 4'd1);\n",
+         "  assign last_iteration = (phase == PHASE_RUN) & (iterations_left == 4'd0);\n"),
+    ]),
 }
 
 
@@ -55,9 +67,10 @@ def main():
                         help="bench case to keep in the copy's design.json (all if none)")
     args = parser.parse_args()
 
-    path = pathlib.Path(args.tree) / "rtl" / "dtm_stream_control.v"
+    name, edits = FAULTS[args.fault]
+    path = pathlib.Path(args.tree) / "rtl" / name
     text = path.read_text()
-    for old, new in FAULTS[args.fault]:
+    for old, new in edits:
         if text.count(old) != 1:
             print(f"FAIL  {path} holds {text.count(old)} copies of {old.strip()!r}, not one")
             return 1
