@@ -53,7 +53,11 @@ times its paths into the 8,548 scan enables and the 14 clock gates' test
 enables at the tester budget (worst setup +1,253 ps at SS). The testbench's
 input ready check now holds `s_axis_tready` to the causes of the interface
 description, and `make ready-hold-fault` shows it refusing a hold-off one
-cycle too long. The RTL, outline, pins, clock tree method, spare cells,
+cycle too long. The testbench also times each built packet's hold-off of
+`s_axis_tready` to the builder's cycle count where no pixel beat is in
+flight, and `make build-hold-fault` shows it refusing an ellipse solver that
+ends each multiply pass one digit late, a fault that changes no output beat
+(`doc/verification.rst`, section 1). The RTL, outline, pins, clock tree method, spare cells,
 ECO stage and recovery are those of release 1.1.
 
 Releases: release 1.1 is commit 63b88e1 (tag `release-1.1`, run 19),
@@ -114,9 +118,11 @@ balanced on placement estimates, and between the estimate and the routed
 block single branches move by up to about 25 ps against each other (run
 09's databases); the routed skew at SS is 55.8 ps in run 20 against the
 plan's 60 ps, and the port registers lie 29.2 ps from the mean arrival
-against a bar of 30 ps. The testbench's input ready check excuses every
-low `s_axis_tready` from a built packet's last beat to the next accepted
-pixel beat, since the ports do not show when a build ends
+against a bar of 30 ps. The testbench times a build's hold-off of
+`s_axis_tready` only where no pixel beat is in flight at the packet's last
+beat (124 of the 172 builds of the bench runs), since with beats in flight
+the builder's wait for the pipe is not given at the ports; there every low
+`s_axis_tready` up to the next accepted pixel beat is excused
 (`doc/verification.rst`, section 1).
 
 ## RTL freeze
@@ -148,7 +154,7 @@ ImageMagick for `make picture`.
 
 | Command | Does |
 |---|---|
-| `make ci` | the test command: `signoff run signoff/taupo_dtm.toml --only lock,design,bench,coverage,mutants` and `make ready-hold-fault` beside the flow through global placement, spare cells and scan stitching, then the floorplan check and `signoff run --early` on the stitched database |
+| `make ci` | the test command: `signoff run signoff/taupo_dtm.toml --only lock,design,bench,coverage,mutants`, `make ready-hold-fault` and `make build-hold-fault` beside the flow through global placement, spare cells and scan stitching, then the floorplan check and `signoff run --early` on the stitched database |
 | `make signoff` | the whole flow to both GDS files, `signoff run signoff/taupo_dtm.toml` in full for `taupo_dtm-base` and `taupo_dtm-recovered` (`-D variant=...`), the project's own checks on the recovered block and the hand-off views |
 | `make synth` | ORFS synthesis into `build/flow/results/1_synth.v` |
 | `make place` | floorplan, power grid, scan swap, global placement, spare cells, scan stitching, repair, detailed placement and reports |
@@ -156,6 +162,7 @@ ImageMagick for `make picture`.
 | `make views` | GDS, LEF abstract, Liberty at SS, TT and FF, netlists, SPEF and SDC of the recovered block, into `build/flow/views/`; the LEF abstract is also committed under `views/` |
 | `make own-checks` | floorplan, Vt mix, leakage, clock skew, IR feed points, scan shift and reset simulations, each with its planted fault where it has one |
 | `make ready-hold-fault` | the bench's packets case on a copy of the sources whose pending clear is one register late, which passes only if the input ready check refuses it (about 15 s, in `make ci`) |
+| `make build-hold-fault` | the bench's directed case on a copy of the sources whose ellipse solver ends each multiply pass one digit late, which passes only if the build hold-off check refuses it (about 15 s, in `make ci`) |
 | `python3 tests/gen_cases.py` | regenerates the bench's stimulus and expected beats from the model |
 
 `build/` is a scratch folder and is not committed. Each flow stage saves a
