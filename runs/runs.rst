@@ -53,6 +53,8 @@ Run   Design                          Stage        WNS (ps)   TNS (ps)   Hold   
 20    151eb26, incremental ECO        ECO route    +27.8      0.0        +9.2      0         0     --          --
 20    0a3d205, SRAM checks, base      sign-off     +27.8      0.0        +9.2      0         0     89,446      11,709 cells
 20    0a3d205, SRAM checks, recov.    sign-off     +20.0      0.0        +9.1      0         0     89,446      11,709 cells
+21    b1a572f, clean, base            sign-off     +27.8      0.0        +9.2      0         0     89,446      11,709 cells
+21    b1a572f, clean, recovered       sign-off     +20.0      0.0        +9.1      0         0     89,446      11,709 cells
 ====  ==============================  ===========  =========  =========  ========  ========  ====  ==========  =================
 
 Run 18 has no record of its own: it was a clean build of 208f103 started
@@ -60,7 +62,9 @@ beside run 17, which the kernel stopped twice in its detailed route when
 the machine's memory ran out, and it is described in run 17's record.
 Run 20 is the first with the SRAMs' setup and hold checks derated and
 ``scan_en`` timed in ``shift``. Its sign-off ends open on the size bar
-alone (``runs/20_signoff_constraints.rst``). The pictures
+alone (``runs/20_signoff_constraints.rst``). Run 21 repeated it from a
+clean clone with the build hold-off check in the testbench and gave the
+same figures (``runs/21_signoff_repeat.rst``). The pictures
 ``runs/routed.png`` and ``runs/routed_spares.png`` show the recovered block
 of run 20; the records of runs 08 to 10, 17 and 19 name the same files,
 which showed those runs' blocks when they were written.

@@ -12,7 +12,8 @@ clocked by `core_clk` at 1.125 GHz (889 ps), with five SRAMs
 
 ![Routed block](runs/routed.png)
 
-The routed block above is the recovered block of run 20:
+The routed block above is the recovered block of run 20 (run 21 gave the
+same figures and was not drawn again):
 lane 0 and its two curve SRAMs in the north half, lane 1 in the south
 half, the metadata SRAM in the north-west, pixels entering on the west
 edge and leaving on the east. `runs/routed_spares.png` is the same block
@@ -24,13 +25,14 @@ with its 61 spare cell clusters marked.
 that miss stands in `signoff/pending`. Every other check and every own
 check passes.
 
-The latest build is run 20 (`runs/20_signoff_constraints.rst`). `make
+The latest build is run 21 (`runs/21_signoff_repeat.rst`). `make
 signoff SIGNOFF_ARGS=--record` ran once in a fresh clone of commit
-151eb26, with `build/` linked to a new, empty folder and the default
-settings (`NUM_CORES=12`, 1 h 41 min). During detailed routing the clone
-was moved on to commit 0a3d205, which changes the testbench, its fault
-target, CI and documents and no input of a flow stage, so the sign-off
-steps ran with that testbench. It ended with exit 0:
+b1a572f, with `build/` linked to a new, empty folder and the default
+settings (`NUM_CORES=12`, 2 h 4 min). Its flow inputs are those of run 20
+(`runs/20_signoff_constraints.rst`, commit 151eb26), and it gave run 20's
+sign-off figures and report excerpts exactly, with the present testbench in
+the bench, mutation and gate-level checks. The commits after b1a572f change only the
+run records and documents. It ended with exit 0:
 
 - `SIGNOFF OPEN taupo_dtm-base`: 28 checks passed, `size` open.
 - `SIGNOFF OPEN taupo_dtm-recovered`: 29 checks passed, `size` open, the
@@ -73,14 +75,14 @@ carries no tags, `git tag release-1.1 63b88e1` and the like restore them.
 
 `make ci` passed through `.ci/run` under `env -i` (with `PATH`,
 `PDK_ROOT`, `FLOW_HOME` and `PYTHON_EXE` passed) in a fresh clone of commit
-1017ed2, with the default split of 5 cores for the function checks and 10
-for the flow, in 14 min 11 s on the build machine of run 20. It now also
-runs `make ready-hold-fault`. The commits after 1017ed2 change only the
-documents, the run records, the pictures, `runs/signoff.csv` and this
-README.
+9db3b14, with the default split of 5 cores for the function checks and 10
+for the flow, in 16 min 47 s on the build machine of run 21, with `make
+ready-hold-fault` and `make build-hold-fault`. The commits after 9db3b14
+change only the documents, the run records and this README.
 
 The figures below are from run 20 (commits 151eb26 and 0a3d205,
-`NUM_CORES=12`).
+`NUM_CORES=12`); run 21 (commit b1a572f) gave the same sign-off figures
+and report excerpts.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
