@@ -35,8 +35,8 @@ built is then held off by its build without a gap. When no pixel beat is in
 the input register, the pixel pipe, the output register or the skid buffer
 at edge L, the build takes exactly the cycle count B given in section 7.2
 of the specification, every beat at edges L + 1 to L + 4 + B is held off,
-``s_axis_tready`` is high from edge L + 4 + B and a beat can be accepted at
-edge L + 5 + B. With pixel beats in flight the builder first waits for them
+and ``s_axis_tready`` is high at edge L + 5 + B, where a beat can be
+accepted. With pixel beats in flight the builder first waits for them
 (section 8.3 of the specification), and the hold-off is longer by an amount
 that depends on the output.
 

@@ -62,7 +62,7 @@ PATTERN_DEPTH = 1 << 12
 # flight, holds off every beat at edges L + 1 to L + BUILD_HOLD - 1 + B, where
 # B is the cycle count of build_cycles: the builder's busy rises at edge L + 3
 # and falls at edge L + 3 + B, and s_axis_tready, registered behind it, is
-# high from edge L + 4 + B.
+# high at edge L + 5 + B, where a beat can be accepted.
 BUILD_HOLD = 5
 
 RESET_WIDTHS  = (1, 2, 3, 4)
